@@ -1,0 +1,191 @@
+Design review
+=============
+
+The plan was read against the requirements and broken where possible before
+any design work: concrete cases were worked through it step by step, and its
+budgets were recomputed. A second set of cases came later, again from reading
+alone. The table keeps every finding, its fix in the specification
+(:doc:`plan`) and the test or run that covers it. A test named as pending
+has not run yet.
+
+Severity: S is serious (wrong grants, lost throughput, a block that cannot be
+built), M is minor.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 4 30 26
+
+   * - Item
+     - Failing case
+     - Sev.
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A pair holding one envelope is granted in pass m, again in pass m+1
+       (its weight was captured before chosen(m) existed) and again as a
+       carried edge in pass m+2: two empty envelopes per draining queue.
+     - S
+     - One-envelope flag per crosspoint; a carried edge of a pair with at most
+       one envelope is dropped and counts as weight zero; decrements land by
+       cycle 5; the merge reads live weights then and drops zero-weight edges.
+     - Bench run ``small_queues``, and the bench's check on every run that no
+       grant goes to an empty pair.
+   * - R2
+     - Grant and select in the same cycle: the envelope cannot reach the
+       crossbar before its select changes (14 of 16 beats).
+     - S
+     - ``ig_gnt_valid`` pulses in cycle 12 of the slot before the select slot,
+       four cycles ahead.
+     - The bench's grant-lead check on every run.
+   * - R3
+     - Displacing two carried edges can leave an input and an output idle with
+       backlog between them (31-edge matching at saturation).
+     - S
+     - The merge fills up to two free pairs of non-zero weight.
+     - Bench run ``displacement``; mean matching size of ``workload``.
+   * - R4
+     - After ``sched_rst_n`` alone, the first matchings came from stale
+       condition bits and weights.
+     - S
+     - The clear writes every live weight to zero; issue and carried valid
+       bits reset; outputs stay off until pass 3 is issued.
+     - Bench run ``sched_reset``; four-state start-up simulation.
+   * - R5
+     - A synchronous reset never reaches flops behind a closed clock gate.
+     - S
+     - Every clock gate opens while its domain is in reset.
+     - Gate-level runs of the bench from all ones and random starts (sign-off
+       gatesim).
+   * - R6
+     - Backpressure sampled once a slot: a 15-cycle pulse is missed.
+     - S
+     - Sticky window for the issue check and a backpressure mask for the next
+       slot; response time stated (21 cycles).
+     - Bench run ``backpressure`` (one-cycle pulses at every slot phase, with
+       the response-time assertion).
+   * - R7
+     - Compact arrays cannot take in 4,096 shared condition bits.
+     - S
+     - One interleaved 32x32 crosspoint grid; the alive update is kept out of
+       the two chained diagonals; the second diagonal is chained to its
+       neighbours only.
+     - Placed timing run with the two-diagonal path and congestion map
+       (runs/).
+   * - R8
+     - The cell budget was 10,000 to 20,000 short; 88,000 is reached at no
+       array count.
+     - S
+     - Units re-budgeted; ``N_ARRAYS`` set from the first synthesis.
+     - First synthesis count per unit (runs/).
+   * - R9
+     - Ingress channels overfull, west strip nearly empty.
+     - S
+     - Channels of at least 24 um sized from the ingress area; 4 um port strip.
+     - Floorplan check script and placement density map.
+   * - R10
+     - The SRAM Liberty charges 1.345 pJ an edge, about 3 mW a macro ungated.
+     - S
+     - Each macro's clock is gated to its access cycles; straps over the
+       ingress band sized for the macros.
+     - Sign-off power and IR on the workload run (pending).
+   * - M1
+     - Diagonal sums read a snapshot that changed under them.
+     - M
+     - All 32 sums are formed at once from the weights of cycle 5.
+     - Exact comparison with the reference model on every bench run.
+   * - M2
+     - The carried matching changed under a pass.
+     - M
+     - Prepare keeps its own copy, loaded with the condition bits.
+     - Exact comparison with the reference model.
+   * - M3
+     - The 24-cycle bound had no end point.
+     - M
+     - Measured to the condition bits loaded at the slot edge; 21 cycles at
+       most by construction.
+     - Model assertion on every run; bench check of the first grant after an
+       update.
+   * - M4
+     - A read-to-write distance of two collides with the next read.
+     - M
+     - Reads in even cycles, writes three cycles later in odd cycles, with
+       forwarding.
+     - Bench runs ``random`` and ``saturation`` (back-to-back updates on one
+       pair).
+   * - M5
+     - Counts saturated silently.
+     - M
+     - ``SAT_ERR`` sticky per input.
+     - Bench run ``saturation``.
+   * - M6
+     - A reset of ``sched_clk`` alone erased status and thresholds unseen.
+     - M
+     - ``CFG_STATUS.SCHED_RESET`` in the ``cfg_clk`` domain; masks reset to all
+       masked.
+     - Bench run ``sched_reset``.
+   * - M7
+     - The kit's SRAM model ORs writes into the old word.
+     - M
+     - The project's own model of the macro, named in the sign-off
+       configuration.
+     - Every bench run (counts go down as well as up).
+   * - M8
+     - A synchronous reset needs a running clock.
+     - M
+     - Minimum width of four cycles of the domain's clock, stated in
+       :doc:`integration`.
+     - Bench runs ``sched_reset`` and ``cfg_reset`` (four-cycle pulses).
+   * - M9
+     - A threshold write left stored weights stale.
+     - M
+     - A sweep requantizes every pair in the cycle-8 slots, bound stated.
+     - Bench run ``sweep``.
+   * - M10
+     - A ``cfg_clk`` reset during a waiting access could perform a corrupted
+       write.
+     - M
+     - The access is copied on the synchronized request and performed from the
+       copy, or dropped.
+     - Bench run ``cfg_reset``.
+
+Second set of cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 4 30 26
+
+   * - Item
+     - Failing case
+     - Sev.
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - An output held in backpressure keeps winning the merge with a heavy
+       edge, so its input never gets the free output it also has backlog
+       for.
+     - S
+     - The backpressure mask zeroes the output's column in the diagonal sums,
+       condition bits, merge and fill from the next slot on; the issue check
+       stays.
+     - Bench run ``backpressure`` (input 0 with guaranteed backlog to a
+       backpressured output 0 and best-effort backlog to output 1).
+   * - C2
+     - With no M8, current reaches the M7 straps only at their north and south
+       ends; an IR analysis fed along the straps shows almost no M7 drop.
+     - S
+     - M7 straps run to the north and south core edges; sign-off's IR sources
+       are placed at those ends only, and the straps are sized from that.
+     - Sign-off IR run with sources at the strap ends (pending).
+   * - C3
+     - After a ``sched_clk`` reset, write A waits; a ``cfg_clk`` reset
+       withdraws it; write B follows at once and is acknowledged by A's late
+       acknowledge.
+     - S
+     - A withdrawn access that has not been performed is dropped; a new
+       request is copied only on a fresh rising edge after the previous access
+       ended; acknowledges follow the synchronized request.
+     - Bench run ``cfg_reset`` (the sequence above, checked by read-back).

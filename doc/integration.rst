@@ -1,0 +1,103 @@
+Integration notes
+=================
+
+``bolan_sched`` is one flat hard block. You place it with its west edge
+toward the ingress ports, its east edge toward the crossbar datapath and its
+south edge toward the register bus and the clock entry. This page lists what
+the chip level must provide and what it can rely on. Ports and registers are
+in :doc:`interface`.
+
+Clocks
+------
+
+=============  ========  ===============  =======================================
+Clock          Period    Uncertainty      Notes
+=============  ========  ===============  =======================================
+sched_clk      0.909 ns  30 ps setup,     Enters at the middle of the south edge.
+                         8 ps hold        Every register of the scheduler.
+cfg_clk        5.0 ns    150 ps           Register port side only. Asynchronous
+                                          to sched_clk.
+=============  ========  ===============  =======================================
+
+In scan shift both clocks run at 100 MHz. The two clocks never need a
+defined phase: every crossing goes through a two-flop synchronizer, and the
+data that cross with it are held stable by the handshake.
+
+Resets
+------
+
+Both resets are active low and may be asserted and released at any time
+relative to their clock. Each must stay low for at least four cycles of its own
+clock, with that clock running, because the reset is synchronized before use.
+
+* ``sched_rst_n`` resets the scheduler. The block clears its backlog memories
+  and weights in the first 32 cycles after release and becomes active 76
+  cycles after release (cycle 12 of slot 4). Until then ``ig_upd_ready``,
+  ``ig_gnt_valid`` and ``xb_sel_valid`` stay low and register accesses wait.
+  All registers return to their reset values, with every input and output
+  masked, so software must write the masks again.
+* ``cfg_rst_n`` resets only the register port. The scheduler keeps running.
+  An access in flight is dropped if the scheduler side has not performed it,
+  otherwise it completes without an acknowledge.
+
+Port timing
+-----------
+
+Every functional input goes straight to a flop at the pin and every output
+comes straight from one, so the chip level sees one flop and the pin wire.
+
+=================  ==========  ==================================================
+Ports              Budget      Meaning
+=================  ==========  ==================================================
+ig_* in and out    410 ps      External delay; the ports are across the die
+xb_* out           320 ps      The crossbar datapath is adjacent
+eg_bp in           365 ps
+csr_* in and out   2.5 ns      On cfg_clk
+=================  ==========  ==================================================
+
+The delays count from the mean clock arrival at the block's registers.
+
+Grant lead
+----------
+
+A grant in cycle 12 of a slot is followed by its select for the 16 cycles of
+the next slot, starting four cycles after the grant. An ingress port must put
+the granted envelope on its fabric link so that it reaches the crossbar in that
+window. ``eg_bp`` stops new selects to an output within 21 cycles; a select
+already issued is never withdrawn.
+
+Power
+-----
+
+The block's supply pins are its vertical M7 straps. The chip has no M8 or M9
+over the block, so the top level connects to the straps only where they meet
+the north and south edges of the block. The static IR drop of the block is
+held to its share of the 3% allowed per rail with the supply fed at those ends
+only; the chip's own drop to the block edge comes on top. The SRAM power is an
+estimate (0.6 mW per macro over its Liberty figure) until a characterized
+view exists.
+
+Pins and layers
+---------------
+
+=======  ==========================================================  =====
+Edge     Ports                                                       Layer
+=======  ==========================================================  =====
+West     ig_upd_valid, ig_upd_ready, ig_upd_output, ig_upd_class,    M4
+         ig_upd_cells, ig_gnt_valid, ig_gnt_output
+East     xb_sel_valid, xb_sel_input, eg_bp                           M4
+South    csr_*, sched_clk, cfg_clk, sched_rst_n, cfg_rst_n,          M5
+         scan_en, test_mode, scan_in, scan_out
+=======  ==========================================================  =====
+
+Pins stand in port order along their edge, input and output 0 at the south.
+The block uses M1 to M7 only and has no shape on M8, M9, V7 or V8.
+
+Test
+----
+
+``scan_en`` opens every clock gate and selects the scan path of the 16 chains
+(``scan_in[n]`` to ``scan_out[n]``). The chains invert, because the kit's scan
+flop has only an inverted output. ``test_mode`` bypasses both reset
+synchronizers so that the pins reset the block directly. Hold ``scan_en`` and
+``test_mode`` low in functional operation. The SRAMs are not in the chains.

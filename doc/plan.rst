@@ -1,0 +1,456 @@
+BOLAN-SCHED specification
+=========================
+
+BOLAN-SCHED is the crossbar scheduler of a 32-port core-router fabric chip.
+Every 16 cycles of ``sched_clk`` it computes one 32x32 matching of inputs to
+outputs, weighted by the backlog that each input reports for each output, and
+issues it as grants to the inputs and as selects to the crossbar. The matching
+follows the backlog-aware wrapped wavefront of *Backlog Aware Scheduling for
+Large Buffered Crossbar Switches* (section "Input Scheduling", on BA-WWFA),
+run in ``N_ARRAYS`` parallel arrays that start from different leading waves and
+are seeded with the matching carried from earlier slots.
+
+The block is one flat level, ``bolan_sched``, built on ASAP7 with M8 and M9
+removed, at 1.1 GHz (period 0.909 ns). This page is the specification that the
+reference model (``model/``), the RTL and the testbench are written from.
+Ports and registers are listed in :doc:`interface`, and what the chip
+integrator needs in :doc:`integration`.
+
+Conventions
+-----------
+
+Cycle *t* of a slot is the ``sched_clk`` cycle in which the slot counter reads
+*t* (0 to 15). A register *loaded at the end of cycle t* shows its new value
+from cycle *t+1*. An output pin *in cycle t* carries the value of its output
+flop during cycle *t*. An input pin *sampled in cycle t* is the value at the
+pin during cycle *t*; its boundary flop captures it at the end of that cycle,
+so the logic sees it from cycle *t+1*.
+
+Crosspoint (i, j) joins input i (row) to output j (column). Diagonal d holds the
+crosspoints (i, (i+d) mod 32). A matching is a set of crosspoints with at most
+one per row and one per column. Pass k is the run of the arrays in slot k.
+
+Backlog and weights
+-------------------
+
+Backlog RAM word
+~~~~~~~~~~~~~~~~
+
+Each input i owns one 32x46 SRAM, addressed by output j. A word holds:
+
+============  ======  ===============================================
+Bits          Field   Meaning
+============  ======  ===============================================
+[19:0]        g       guaranteed cell count, 0 to 1,048,575
+[20]          gp      parity of g (XOR of g and gp is 0)
+[44:21]       b       best-effort cell count, 0 to 16,777,215
+[45]          bp      parity of b (XOR of b and bp is 0)
+============  ======  ===============================================
+
+A cell is 64 bytes and an envelope is 512 bytes, so one envelope is 8 cells.
+The pair (i, j) is empty when g + b is 0.
+
+Operations
+~~~~~~~~~~
+
+=============  ==============================================================
+Operation      Effect on word (i, j)
+=============  ==============================================================
+update         class 1: g = min(g + cells, 1,048,575); class 0:
+               b = min(b + cells, 16,777,215). Hitting the maximum sets
+               ``SAT_ERR[i]``.
+decrement      one envelope: if g >= 8 then g = g - 8, else b = max(0,
+               b - (8 - g)) and g = 0.
+readback       none; the word goes to ``RB_GUAR`` and ``RB_BEST``.
+sweep          none; the word is quantized again with the current thresholds.
+clear          the word is written as all zeros (both parities 0).
+=============  ==============================================================
+
+Every operation that reads the SRAM checks both parity bits of the word read.
+A mismatch sets ``PAR_ERR[i]``, and the operation goes on with the word as
+read. When ``PAR_INJ[i]`` is set, the next write of input i's SRAM by an update
+or a decrement stores both parity bits inverted, and ``PAR_INJ[i]`` clears.
+
+Quantizer
+~~~~~~~~~
+
+After every update, decrement, sweep and clear of word (i, j), the quantizer
+computes the weight w and the one-envelope flag f of crosspoint (i, j) from
+the word's new counts and the 14 thresholds T0 to T13 (``THRESH0`` to
+``THRESH13``):
+
+* w = 15 when g > 0;
+* otherwise w = 0 when b = 0;
+* otherwise w is the number of n in 0..13 with b >= Tn, raised to 1 if that
+  number is 0;
+* f = 1 when g + b <= 8 (the pair holds at most one envelope), else 0.
+
+Thresholds are meant to ascend, but the rule above is exact for any values.
+The reset values are Tn = 8 * 2^n.
+
+RAM port schedule
+~~~~~~~~~~~~~~~~~
+
+The SRAM is single-ported with a registered read, so each operation reads in
+one cycle and, if it writes, writes three cycles later. Every input follows
+the same fixed schedule, with reads in even cycles and writes in odd cycles:
+
+========  =================================================================
+Read in   Used by
+========  =================================================================
+cycle 0   the decrement for the grant issued to this input in cycle 12 of
+          the previous slot (no read when there was none)
+cycle 2   an update accepted in cycle 1
+cycle 4   an update accepted in cycle 3
+cycle 6   an update accepted in cycle 5
+cycle 8   maintenance: a readback if one is due, else a sweep step if a
+          sweep is running, else no read
+cycle 10  an update accepted in cycle 9
+cycle 12  an update accepted in cycle 11
+cycle 14  an update accepted in cycle 13
+========  =================================================================
+
+``ig_upd_ready[i]`` is high in cycles 1, 3, 5, 9, 11 and 13 of every slot once
+the block is active (see `Reset and start-up`_), and low otherwise. An update
+is accepted in cycle c when ``ig_upd_valid[i]`` and ``ig_upd_ready[i]`` are
+both high in cycle c. An input accepts at most six updates a slot.
+
+An operation that reads in cycle r goes through these stages:
+
+=======  ======================================================================
+Cycle    Stage
+=======  ======================================================================
+r        SRAM read of address j.
+r+1      Read data. If the operation of cycle r-2 writes the same address,
+         its new counts replace the read data (forwarding) and no parity
+         check is made; otherwise the parity is checked.
+r+2      New counts: saturating add, decrement, or unchanged.
+r+3      SRAM write of the new word (update and decrement only). The
+         quantizer result is loaded into the weight bus at the end of r+3.
+r+4      The live weight and flag of crosspoint (i, j) are loaded from the
+         bus at the end of r+4 and show from cycle r+5.
+=======  ======================================================================
+
+Operations on one word therefore take effect in the order of their read
+cycles, which is the order of acceptance for updates. ``PAR_ERR`` and
+``SAT_ERR`` are set at the end of cycle r+3. A word with injected bad parity
+is reported by the next operation that reads it from the SRAM. An operation
+that takes forwarded data writes fresh parity without reporting, so an
+injected error can be overwritten unseen when the next operation on that word
+follows two cycles later.
+
+An update accepted in cycle c (odd) reaches its live weight in cycle c + 6. A
+decrement reaches it in cycle 5 of the slot after its grant.
+
+Live and effective weights
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The live weights w(i, j) and flags f(i, j) are 1,024 registers loaded only
+from the weight buses. Every consumer uses the effective weight
+
+    we(i, j) = 0 when ``IN_MASK[i]``, ``OUT_MASK[j]`` or ``BPM[j]`` is set,
+    else w(i, j),
+
+with the masks as seen in the same cycle. ``BPM`` is the backpressure mask of
+the current slot (see `Backpressure`_). Mask registers and ``BPM`` change only
+at slot boundaries, so we() changes inside a slot only when a live weight does.
+
+Slot pipeline
+-------------
+
+A free-running slot counter divides ``sched_clk`` into slots of 16 cycles.
+Pass k runs in slot k. Its leading waves are ranked in slot k-1, it is merged,
+filled and issued in slot k+1, and its selects hold through slot k+2. The
+matching carried into pass k is the one issued in slot k-1, which is the
+result of pass k-2.
+
+=============================  ================================================
+When                           What happens
+=============================  ================================================
+slot k-1, cycle 5              Diagonal sums of we() as seen in cycle 5.
+slot k-1, cycles 7 to 6+N      Ranking: one leading wave a cycle.
+slot k-1, cycle 14             Carried weights and the drop rule, from we()
+                               and f() as seen in cycle 14.
+slot k-1, cycle 15             Condition bits from we() as seen in cycle 15;
+                               loaded at the end of cycle 15 with the leading
+                               waves and the carried matching of pass k.
+slot k, cycles 0 to 15         Each array decides two diagonals a cycle.
+slot k+1, cycles 5 and 6       Merge: matching weights of every array.
+slot k+1, cycle 7              Choice of the heaviest array.
+slot k+1, cycles 8 and 9       Fill of up to two free pairs; chosen(k) is
+                               loaded at the end of cycle 9.
+slot k+1, cycle 11             Issue check; grants and the issued matching
+                               are loaded at the end of cycle 11.
+slot k+1, cycle 12             ``ig_gnt_valid`` pulses on every issued input.
+slot k+1, cycle 15             Selects loaded at the end of cycle 15.
+slot k+2, cycle 0              Decrements read; they land by cycle 5.
+slot k+2, cycles 0 to 15       ``xb_sel`` holds the issued matching, which is
+                               also the carried matching of pass k+2.
+=============================  ================================================
+
+Diagonal sums and leading waves
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In slot k-1 the 32 diagonal sums S(d), the sum of we(i, (i+d) mod 32) over all
+i as seen in cycle 5, are formed at once. From cycle 7 on, one leading wave is
+picked a cycle: L0 is the diagonal with the largest sum, L1 the largest of the
+rest, and so on to L(N-1), ties going to the lower diagonal index. Array a
+starts pass k from diagonal La.
+
+Carried matching and condition bits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The carried matching of pass k is the issued matching I(k-2), held in the
+issue register since cycle 11 of slot k-1. Row i has carried edge (i, c(i))
+when I(k-2) matches input i to output c(i).
+
+In cycle 14 of slot k-1, for every carried edge (i, c(i)):
+
+* the edge is dropped when f(i, c(i)) = 1 or we(i, c(i)) = 0, both as seen in
+  cycle 14, because the grant already issued for it will empty the pair;
+* otherwise it is kept, and its carried weight is cw = we(i, c(i)).
+
+For row i, cr(i) is the carried weight of its kept edge, or 0 when it has no
+kept edge; for column j, cc(j) likewise. Kept edges start the pass alive.
+
+In cycle 15 each crosspoint that is not a carried edge (kept or dropped)
+computes four condition bits from v = we(i, j) as seen in cycle 15:
+
+====  ===========================  ==========================================
+Bit   Condition                    Used when
+====  ===========================  ==========================================
+b0    v > 0                        neither carried edge of row i nor of
+                                   column j is alive
+b1    v > cr(i)                    only row i's carried edge is alive
+b2    v > cc(j)                    only column j's carried edge is alive
+b3    v > cr(i) + cc(j)            both are alive (they are two edges)
+====  ===========================  ==========================================
+
+A carried crosspoint has all four bits 0, so it is never granted as a new edge.
+The bits, the leading waves and the carried matching are loaded at the end of
+cycle 15 and hold through pass k. All arrays share them.
+
+Wavefront arrays
+~~~~~~~~~~~~~~~~
+
+Each array holds, for pass k, a row-granted flag per row with the granted
+column, a column-granted flag per column, and an alive flag per kept carried
+edge (kept in two copies, by row and by column). At the start of the pass no
+row or column is granted and every kept carried edge is alive.
+
+In cycle t of the pass, array a decides diagonals D1 = (La + 2t) mod 32 and
+then D2 = (La + 2t + 1) mod 32. A crosspoint (i, j) on D1 is granted when
+
+* row i and column j are not granted, and
+* its condition bit picked by the alive flags of row i's and column j's
+  carried edges, as seen in this cycle, is 1.
+
+A crosspoint (i, j) on D2 is granted under the same rule, and also only when
+neither (i, j-1) nor (i+1, j) (indices mod 32), the D1 crosspoints that share
+its row and its column, was granted in this cycle.
+
+At the end of cycle t the grants of cycle t set their rows' and columns'
+granted flags and record the granted column. The alive flags are updated from
+the granted flags as they were during cycle t: a carried edge (i, c) is no
+longer alive from cycle t+1 when row i or column c showed granted in cycle t.
+A carried edge displaced by a grant in cycle t therefore still counts as alive
+in cycle t+1 and is dead from cycle t+2. While it still counts, a crosspoint
+in its row or column must outweigh it.
+
+After cycle 15 each array's result is:
+
+* (i, g(i)) for every row i granted in the pass, with its granted column g(i);
+* every kept carried edge (i, c) whose row i and column c were both not
+  granted at the end of the pass.
+
+The result is always a matching.
+
+Merge, fill and issue
+~~~~~~~~~~~~~~~~~~~~~
+
+The merge works in slot k+1 on the results of pass k and the kept carried
+edges of pass k. It reads we() live, so every decrement of the grants issued
+in slot k has landed (cycle 5).
+
+* Cycles 5 and 6: for each array a and each edge (i, j) of its result,
+  with rows 0 to 15 in cycle 5 and rows 16 to 31 in cycle 6, the edge is
+  kept when we(i, j), as seen in that cycle, is not 0. The array's matching
+  weight is the sum of we(i, j) over its kept edges.
+* Cycle 7: the array with the largest matching weight is chosen, ties going to
+  the lower array index. Its kept edges form the base matching.
+* Cycle 8: fill. Among inputs and outputs that the base matching leaves free,
+  take the lowest input i that has a free output j with we(i, j) > 0 as seen
+  in cycle 8, with the lowest such j, and add (i, j).
+* Cycle 9: the same once more, with the matching after cycle 8 and we() as seen
+  in cycle 9. The result, chosen(k), is loaded at the end of cycle 9.
+* Cycle 11: issue check. Every edge of chosen(k) to an output j with
+  ``OUT_MASK[j]`` set, or with ``eg_bp[j]`` sampled high in any cycle from
+  cycle 15 of slot k through cycle 10 of slot k+1, is removed. What is left is
+  the issued matching I(k). It is loaded at the end of cycle 11 into the issue
+  register and into the grant outputs.
+* Cycle 12: ``ig_gnt_valid[i]`` is high for one cycle on every input i of I(k),
+  with ``ig_gnt_output[i]`` naming its output. Both are 0 on other inputs and
+  in other cycles.
+* End of cycle 15: ``xb_sel_valid[j]`` and ``xb_sel_input[j]`` are loaded with
+  I(k) seen by output, and hold through slot k+2. Outputs not in I(k) show
+  valid 0 and input 0.
+* Slot k+2, cycle 0: each input of I(k) reads its pair for the decrement.
+
+A grant therefore leads its select by four cycles.
+
+Backpressure
+~~~~~~~~~~~~
+
+``eg_bp`` acts in two ways.
+
+* Issue check: an output whose ``eg_bp`` was sampled high in cycles 15 of the
+  previous slot through 10 of this slot gets no grant at cycle 12 of this slot.
+* Backpressure mask: ``BPM[j]`` is loaded at the end of cycle 15 of every slot
+  with 1 when ``eg_bp[j]`` was sampled high in any cycle from cycle 15 of the
+  previous slot through cycle 14 of this slot. It holds through the next slot
+  and zeroes column j of we() there, in the diagonal sums, condition bits,
+  merge and fill.
+
+So an output whose ``eg_bp`` is held high gets no edge in any pass, and a
+one-cycle pulse in any cycle removes the output from the next issue or the
+next merge. The response time is 21 cycles at most: when ``eg_bp[j]`` is
+sampled high in cycle p of a slot, ``xb_sel_valid[j]`` is low in the first slot
+that starts 21 cycles or less after cycle p (one slot later for p = 0 to 10
+or 15, two slots later for p = 11 to 14). A select already issued is never
+withdrawn, because its envelope is in flight.
+
+Bounds
+~~~~~~
+
+* Update to condition bits: an update accepted in cycle c shows in the live
+  weight in cycle c+6 and in the condition bits loaded at the end of the first
+  cycle 15 at or after c+6, so within 21 cycles of acceptance (c = 11). The
+  requirement is 24.
+* Decrement: lands in cycle 5 of the slot after the grant, before the merge of
+  that slot reads it.
+* Sweep: a write of any threshold restarts the sweep at address 0. Each slot's
+  cycle-8 read that no readback takes requantizes one address in all 32
+  inputs, so the sweep ends within 32 slots plus one slot for each readback
+  in between. ``SWEEP_BUSY`` is set meanwhile.
+* Readback: the data show in ``RB_GUAR`` and ``RB_BEST`` at cycle 11 of the
+  slot after the write of ``RB_ADDR`` is performed.
+
+Register port
+-------------
+
+The register file lives in the ``sched_clk`` domain and is reached over a
+four-phase request/acknowledge port in the ``cfg_clk`` domain: you raise
+``csr_req`` with ``csr_addr``, ``csr_write`` and ``csr_wdata`` held, wait for
+``csr_ack``, read ``csr_rdata`` while ``csr_ack`` is high, lower ``csr_req``,
+and wait for ``csr_ack`` to fall before the next request.
+
+``csr_req`` passes through a two-flop synchronizer into ``sched_clk``. On the
+rising edge of the synchronized request, while no access is pending, the
+``sched_clk`` side copies address, direction and write data. The copy is
+performed at the end of cycle 15 of the first slot in which the block is active
+at that cycle: a write changes its register from cycle 0 of the next slot, and
+a read takes the register's value as it is in cycle 15. A write of ``RB_ADDR``
+is complete when its readback data have been loaded. The acknowledge level
+then rises in ``sched_clk``, crosses back through a two-flop synchronizer, and
+``csr_ack`` and ``csr_rdata`` change on the same ``cfg_clk`` edge. The
+acknowledge falls after the synchronized request falls.
+
+If the synchronized request falls before the copy has been performed, the
+access is dropped and never performed. If it falls after that, the access
+completes and no acknowledge is given for it. A new request is copied only
+after the previous access has been performed or dropped and its request has
+fallen, so an acknowledge always belongs to the request that it answers.
+
+Because every access is performed at a slot boundary, the masks, thresholds
+and readback address change only there, and the slot in which an access takes
+effect follows from the ``sched_clk`` cycle in which its request was copied.
+
+Reset and start-up
+------------------
+
+Both resets are active low and asynchronous at the pin. Each leaves through a
+two-flop synchronizer as a synchronous reset of its own domain, so it needs its
+clock running. Hold each reset low for at least four cycles of its own clock.
+While ``test_mode`` is high the synchronizers are bypassed and the pin acts as
+the synchronous reset directly. Every clock gate is open while its domain is in
+reset, so every gated register takes its reset value. SRAM contents, live
+weights and condition bits have no reset: the clear and the first passes
+rewrite them.
+
+``sched_rst_n``
+~~~~~~~~~~~~~~~
+
+When ``sched_rst_n`` rises between two ``sched_clk`` edges, the second edge
+after it is the last one in reset. The cycle that follows is cycle 0 of slot 0.
+
+* Slots 0 and 1 (cycles 0 to 31): the clear. In cycle n every input writes
+  word n of its SRAM as zeros, and the weight bus loads (n, w = 0, f = 1), so
+  every live weight is 0 from cycle 33.
+* Slot 2: the diagonal sums and condition bits of pass 3 are the first formed
+  after the clear.
+* Slot 3: pass 3, the first pass, with no carried matching.
+* Slot 4, end of cycle 11: I(3) is issued and the block becomes active.
+
+Until the block is active, ``ig_upd_ready``, ``ig_gnt_valid`` and
+``xb_sel_valid`` are low, and no register access is performed or acknowledged;
+a request that arrives meanwhile waits. The issue register and the carried
+matching come out of reset empty, so passes 3 and 4 start with no carried
+edges. Every register takes its reset value: thresholds Tn = 8 * 2^n, every
+input and output masked, status, counters and ``PAR_INJ`` 0. So after a reset
+you must write the masks before any grant can be issued.
+
+A reset of ``sched_clk`` alone does not disturb the ``cfg_clk`` side, but the
+sticky bit ``CFG_STATUS.SCHED_RESET`` records it there. Since register
+contents are lost, check this bit after a long wait for an acknowledge.
+
+``cfg_rst_n``
+~~~~~~~~~~~~~
+
+A reset of ``cfg_clk`` alone returns the register port to idle: the request
+flop, the synchronizers and ``csr_ack`` go low, ``csr_rdata`` goes to 0 and
+``CFG_STATUS.SCHED_RESET`` clears. The scheduler runs on. An access whose
+request it withdraws is handled as in `Register port`_: dropped if not yet
+performed, otherwise completed without an acknowledge. A request raised in the
+first ``cfg_clk`` cycle after the reset is handled normally.
+
+Units
+-----
+
+=====================  ======  ================================================
+Unit                   Count   Function
+=====================  ======  ================================================
+bolan_sched            1       Top level: port wiring, scan ports
+bolan_slot_timer       1       Slot counter, clear sequence, active flag
+bolan_ingress          32      Update port, SRAM schedule and read-modify-write,
+                               parity, saturation, quantizer, weight bus
+bolan_backlog_ram      32      fakeram_32x46 with its own clock gate
+bolan_weights          1       Live weights and flags, effective weights
+bolan_diag_sum         1       Diagonal sums and ranking of leading waves
+bolan_prepare          1       Carried matching, drop rule, carried weights,
+                               condition bits
+bolan_wavefront        N       One wavefront array
+bolan_merge            1       Matching weights, choice, fill, issue, selects,
+                               backpressure, counters
+bolan_csr              1       Register file and access sequencing
+bolan_csr_port         1       Register port in ``cfg_clk``
+bolan_sync             many    Two-flop synchronizer
+bolan_reset_sync       2       Reset synchronizer with test bypass
+bolan_clock_gate       many    Clock gate: opens on enable, reset or scan_en
+=====================  ======  ================================================
+
+Clocking and test
+-----------------
+
+``sched_clk`` clocks everything but the register port's own side, which runs on
+``cfg_clk``. The two are asynchronous. Clock gates sit on register groups: each
+SRAM (open only in cycles that access it, because the macro's Liberty charges
+1.3 pJ on every clock edge), the live-weight crosspoints, the condition bits,
+the array result registers, the ingress pipeline stages and the register file.
+
+Every flop becomes a scan flop in 16 chains whose lengths differ by at most
+one. The flow swaps the flops after the floorplan and stitches the chains by
+location after the first global placement. The ASAP7 scan flop has only an
+inverted output, so chains invert. A lockup latch stands where a chain passes
+from one clock's tree to the other, and no chain ends on a synchronizer's
+first stage. ``scan_en`` opens every clock gate. ``test_mode`` bypasses both
+reset synchronizers. The SRAMs are not in the chains.
