@@ -1,0 +1,168 @@
+#!/usr/bin/env bash
+# BOLAN-SCHED bench runs
+
+set -u -o pipefail
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+build=${BENCH_BUILD:-build/bench}
+threads=${BENCH_THREADS:-4}
+period=${BENCH_PERIOD:-0.909}
+target=rtl
+only=""
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --selftest) target=selftest ;;
+    --period) period=$2; shift ;;
+    --only) only=$2; shift ;;
+    *) echo "usage: $0 [--selftest] [--period NS] [--only NAME]"; exit 2 ;;
+  esac
+  shift
+done
+
+runs=(
+  "+test=workload"
+  "+test=random +seed=1"
+  "+test=random +seed=2"
+  "+test=sched_reset"
+  "+test=cfg_reset"
+  "+test=registers"
+  "+test=backpressure"
+  "+test=parity"
+  "+test=saturation"
+  "+test=small_queues"
+  "+test=displacement"
+  "+test=sweep"
+)
+
+# fault, run and the message that must appear
+faults=(
+  "1|+test=workload|ig_upd_ready (low|high)"
+  "2|+test=workload|ig_gnt_valid outside cycle 12"
+  "3|+test=workload|two grants to output"
+  "4|+test=workload|is not the grant of the previous slot"
+  "5|+test=small_queues|grant to empty pair"
+  "6|+test=small_queues|not granted within"
+  "7|+test=backpressure|held against backpressure"
+  "8|+test=registers|csr_rdata expected"
+  "9|+test=registers|before its access"
+  "10|+test=registers|no csr_ack"
+  "11|+test=registers|unexpected csr_ack"
+  "12|+test=sched_reset|before the block is active"
+  "13|+test=backpressure|expected at least"
+)
+
+passed=0
+failed=0
+mkdir -p "$build/$target/logs"
+
+finish() {
+  echo "$passed passed, $failed failed"
+  [ "$failed" -eq 0 ]
+  exit
+}
+
+# regenerate the vectors
+echo "bench: generating vectors"
+if ! python3 tests/cases/generate.py; then
+  echo "bench: vector generation failed"
+  failed=${#runs[@]}
+  finish
+fi
+
+# collect the sources
+if [ "$target" = selftest ]; then
+  sources=(tb/selftest/bolan_playback.sv)
+else
+  if [ ! -f design.json ]; then
+    echo "bench: design.json missing"
+    failed=${#runs[@]}
+    finish
+  fi
+  mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+  sources=(tb/cells/ICGx1_ASAP7_75t_R.v model/fakeram_32x46.v "${sources[@]}")
+fi
+for file in "${sources[@]}" tb/bolan_sched_tb.sv; do
+  if [ ! -f "$file" ]; then
+    echo "bench: missing source $file"
+    failed=${#runs[@]}
+    finish
+  fi
+done
+
+# build the bench
+echo "bench: building against $target with $threads threads"
+if ! verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
+    --top-module bolan_sched_tb --timescale 1ns/1ps -Mdir "$build/$target/obj" -o bench \
+    "${sources[@]}" tb/bolan_sched_tb.sv > "$build/$target/build.log" 2>&1; then
+  tail -n 20 "$build/$target/build.log"
+  echo "bench: build failed"
+  failed=${#runs[@]}
+  finish
+fi
+bench="$build/$target/obj/bench"
+
+last_line() {
+  grep -v '^- ' "$1" | tail -n 1
+}
+
+run_one() {
+  local args=$1 name=$2 log=$3
+  local start end
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  timeout 300 "$bench" $args +period_ns="$period" > "$log" 2>&1
+  end=$(date +%s.%N)
+  elapsed=$(python3 -c "print('%.2f' % ($end - $start))")
+}
+
+# run every entry
+total=0
+for args in "${runs[@]}"; do
+  name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
+  [ -n "$only" ] && [ "$name" != "$only" ] && continue
+  log="$build/$target/logs/$name.log"
+  run_one "$args" "$name" "$log"
+  total=$(python3 -c "print('%.2f' % ($total + $elapsed))")
+  if [ "$(last_line "$log")" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+    passed=$((passed + 1))
+    echo "bench: $name passed in $elapsed s $(grep '^FIGURE' "$log" | tr '\n' ' ')"
+  else
+    failed=$((failed + 1))
+    echo "bench: $name FAILED in $elapsed s, log $log"
+    grep -m 12 '^ERROR' "$log" | sed 's/^/    /'
+  fi
+done
+echo "bench: run time $total s in all"
+
+# seed faults into the stand-in, each must fail with its own message
+if [ "$target" = selftest ] && [ -z "$only" ]; then
+  for entry in "${faults[@]}"; do
+    IFS='|' read -r fault args pattern <<< "$entry"
+    log="$build/$target/logs/fault_$fault.log"
+    run_one "$args +fault=$fault" "fault_$fault" "$log"
+    if [ "$(last_line "$log")" = "BENCH FAIL" ] && grep -Eq "$pattern" "$log"; then
+      passed=$((passed + 1))
+      echo "bench: fault $fault caught ($pattern)"
+    else
+      failed=$((failed + 1))
+      echo "bench: fault $fault NOT caught, log $log"
+    fi
+  done
+
+  # a damaged vector file must stop the bench
+  damaged=$(mktemp /tmp/bolan_damaged.XXXXXX)
+  head -c 30000 tests/cases/workload.vec > "$damaged"
+  log="$build/$target/logs/damaged.log"
+  run_one "+test=workload +vectors=$damaged" damaged "$log"
+  rm -f "$damaged"
+  if [ "$(last_line "$log")" = "BENCH FAIL" ] && grep -q "unparsed" "$log"; then
+    passed=$((passed + 1))
+    echo "bench: damaged vector file caught"
+  else
+    failed=$((failed + 1))
+    echo "bench: damaged vector file NOT caught, log $log"
+  fi
+fi
+
+finish

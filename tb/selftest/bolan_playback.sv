@@ -1,0 +1,259 @@
+// BOLAN-SCHED playback stand-in
+
+`timescale 1ns/1ps
+
+module bolan_sched (
+  input  logic         sched_clk,
+  input  logic         cfg_clk,
+  input  logic         sched_rst_n,
+  input  logic         cfg_rst_n,
+  input  logic         scan_en,
+  input  logic         test_mode,
+  input  logic [15:0]  scan_in,
+  output logic [15:0]  scan_out,
+  input  logic [31:0]  ig_upd_valid,
+  output logic [31:0]  ig_upd_ready,
+  input  logic [159:0] ig_upd_output,
+  input  logic [31:0]  ig_upd_class,
+  input  logic [255:0] ig_upd_cells,
+  output logic [31:0]  ig_gnt_valid,
+  output logic [159:0] ig_gnt_output,
+  output logic [31:0]  xb_sel_valid,
+  output logic [159:0] xb_sel_input,
+  input  logic [31:0]  eg_bp,
+  input  logic         csr_req,
+  input  logic         csr_write,
+  input  logic [7:0]   csr_addr,
+  input  logic [31:0]  csr_wdata,
+  output logic         csr_ack,
+  output logic [31:0]  csr_rdata
+);
+
+  localparam int MAX_OPS = 512;
+  localparam int FAULT_CYCLE = 1200;
+
+  assign scan_out = '0;
+
+  int fault = 0;
+  real period_ns = 0.909;
+  int fd = 0;
+  int op_count = 0;
+  longint op_kind [MAX_OPS];
+  longint op_write [MAX_OPS];
+  longint op_addr [MAX_OPS];
+  longint op_data [MAX_OPS];
+  longint op_e [MAX_OPS];
+  longint op_f [MAX_OPS];
+  longint epoch = -1;
+  bit fault_done = 1'b0;
+  int acks = 0;
+
+  function automatic real sched_edge(longint e);
+    return period_ns / 2.0 + real'(e) * period_ns;
+  endfunction
+
+  task automatic wait_until(real t);
+    if (t > $realtime) #(t - $realtime);
+  endtask
+
+  // expected outputs of the vector file, with one fault on request
+  initial begin : outputs
+    string test_name;
+    string path;
+    string line;
+    int seed;
+    int got;
+    int kind;
+    longint c;
+    longint v [8];
+    logic [31:0] a32;
+    logic [159:0] a160;
+    logic [31:0] b32;
+    logic [255:0] c256;
+    ig_upd_ready = '0;
+    ig_gnt_valid = '0;
+    ig_gnt_output = '0;
+    xb_sel_valid = '0;
+    xb_sel_input = '0;
+    void'($value$plusargs("fault=%d", fault));
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if ($value$plusargs("seed=%d", seed)) path = $sformatf("tests/cases/%s_%0d.vec", test_name, seed);
+    else path = $sformatf("tests/cases/%s.vec", test_name);
+    void'($value$plusargs("vectors=%s", path));
+    fd = $fopen(path, "r");
+    if (fd == 0) $fatal(1, "playback: cannot open %s", path);
+    got = $fgets(line, fd);
+    got = $fscanf(fd, "%d %d %d %d %d %d", kind, v[0], op_count, v[1], v[2], v[3]);
+    for (int k = 0; k < op_count; k++) begin
+      got = $fscanf(fd, "%d %d %d %d %d %d %d %d %d", kind, op_kind[k], v[0], op_write[k], op_addr[k], op_data[k],
+                    op_e[k], op_f[k], v[4]);
+    end
+    forever begin
+      got = $fscanf(fd, "%d %d", kind, c);
+      if (got != 2 || kind == 99) break;
+      wait_until(sched_edge(c) + period_ns / 8.0);
+      case (kind)
+        1: got = $fscanf(fd, "%h %h %h %h", a32, a160, b32, c256);
+        2: got = $fscanf(fd, "%h", a32);
+        3: begin
+          got = $fscanf(fd, "%h", a32);
+          ig_upd_ready = a32;
+        end
+        4: begin
+          got = $fscanf(fd, "%h %h", a32, a160);
+          ig_gnt_valid = a32;
+          ig_gnt_output = a160;
+        end
+        5: begin
+          got = $fscanf(fd, "%h %h", a32, a160);
+          xb_sel_valid = a32;
+          xb_sel_input = a160;
+        end
+        6: got = $fscanf(fd, "%d", v[0]);
+        8: if (epoch < 0) epoch = c + 2;
+        10: got = $fscanf(fd, "%d %d %d %d", v[0], v[1], v[2], v[3]);
+        11: got = $fscanf(fd, "%d %d %d", v[0], v[1], v[2]);
+        default: ;
+      endcase
+    end
+  end
+
+  // faults on the scheduler outputs
+  initial begin : faults
+    logic [31:0] keep;
+    logic [4:0] first;
+    int n;
+    wait (epoch >= 0);
+    if (fault == 0 || fault > 7 && fault != 12 && fault != 13) disable faults;
+    for (longint c = (fault >= 12 ? epoch : FAULT_CYCLE); c < FAULT_CYCLE + 4000; c++) begin
+      wait_until(sched_edge(c) + period_ns / 4.0 - 0.01);
+      case (fault)
+        1: if (!fault_done) begin
+          ig_upd_ready[0] = !ig_upd_ready[0];
+          fault_done = 1'b1;
+        end
+        2: if (!fault_done && ig_gnt_valid != '0) begin
+          keep = ig_gnt_valid;
+          wait_until(sched_edge(c + 1) + period_ns / 4.0 - 0.01);
+          ig_gnt_valid = keep;
+          fault_done = 1'b1;
+        end
+        3: if (!fault_done && $countones(ig_gnt_valid) >= 2) begin
+          n = 0;
+          for (int i = 0; i < 32; i++)
+            if (ig_gnt_valid[i]) begin
+              if (n == 0) first = ig_gnt_output[5*i +: 5];
+              else if (n == 1) ig_gnt_output[5*i +: 5] = first;
+              n++;
+            end
+          fault_done = 1'b1;
+        end
+        4: if (!fault_done && xb_sel_valid != '0) begin
+          for (int o = 0; o < 32; o++)
+            if (xb_sel_valid[o]) begin
+              xb_sel_input[5*o] = !xb_sel_input[5*o];
+              break;
+            end
+          fault_done = 1'b1;
+        end
+        5: if (!fault_done && ig_gnt_valid != '0) begin
+          for (int i = 0; i < 32; i++)
+            if (ig_gnt_valid[i]) begin
+              ig_gnt_output[5*i +: 5] = ig_gnt_output[5*i +: 5] ^ 5'd16;
+              break;
+            end
+          fault_done = 1'b1;
+        end
+        6: if (c < FAULT_CYCLE + 800) begin
+          ig_gnt_valid = '0;
+          ig_gnt_output = '0;
+          xb_sel_valid = '0;
+          xb_sel_input = '0;
+        end
+        7: if (c < FAULT_CYCLE + 400) xb_sel_valid = '1;
+        12: if (!fault_done) begin
+          wait_until(sched_edge(epoch + 30) + period_ns / 4.0 - 0.01);
+          ig_upd_ready = '1;
+          fault_done = 1'b1;
+        end
+        13: for (int i = 0; i < 32; i++)
+          if (ig_gnt_valid[i] && ig_gnt_output[5*i +: 5] == 5'd1 && i == 0) ig_gnt_valid[i] = 1'b0;
+        default: ;
+      endcase
+    end
+  end
+
+  // register port: acknowledge three cfg edges after the access is complete
+  typedef enum int {IDLE, WAIT_DONE, ACKED, DROPPED} state_t;
+  state_t state = IDLE;
+  logic req_q = 1'b0;
+  int next_op = 0;
+  int current = -1;
+  int edges = 0;
+  int fall_edges = 0;
+
+  // next script entry for this request, a withdrawn one may never have been seen
+  function automatic int next_access();
+    while (next_op < op_count && !(op_kind[next_op] == 1 && op_write[next_op] == longint'(csr_write) &&
+           op_addr[next_op] == longint'(csr_addr) && op_data[next_op] == longint'(csr_wdata))) next_op++;
+    next_op++;
+    return next_op - 1;
+  endfunction
+
+  always @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      req_q <= 1'b0;
+      csr_ack <= 1'b0;
+      csr_rdata <= '0;
+      state <= IDLE;
+    end else begin
+      req_q <= csr_req;
+      case (state)
+        IDLE: begin
+          if (fault == 11 && acks == 2 && !fault_done) begin
+            csr_ack <= 1'b1;
+            fault_done <= 1'b1;
+          end else if (fault == 11) csr_ack <= 1'b0;
+          if (req_q && !csr_ack) begin
+            current = next_access();
+            edges = 0;
+            state <= op_f[current] < 0 ? DROPPED : WAIT_DONE;
+            if (fault == 9 && !fault_done) begin
+              csr_ack <= 1'b1;
+              csr_rdata <= op_e[current][31:0];
+              fault_done <= 1'b1;
+              fall_edges = 0;
+              state <= ACKED;
+            end
+          end
+        end
+        WAIT_DONE: begin
+          if (!req_q) state <= IDLE;
+          else if ($realtime > sched_edge(op_f[current] + 1)) begin
+            edges++;
+            if (edges == 3 && !(fault == 10 && acks == 0)) begin
+              csr_ack <= 1'b1;
+              csr_rdata <= op_e[current][31:0] ^ ((fault == 8 && acks == 0) ? 32'h1 : 32'h0);
+              fall_edges = 0;
+              acks++;
+              state <= ACKED;
+            end
+          end
+        end
+        ACKED: begin
+          if (!req_q) begin
+            fall_edges++;
+            if (fall_edges == 3) begin
+              csr_ack <= 1'b0;
+              state <= IDLE;
+            end
+          end
+        end
+        DROPPED: if (!req_q) state <= IDLE;
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+endmodule
