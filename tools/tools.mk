@@ -1,0 +1,20 @@
+# Tool set-up
+
+GATESYN ?= $(shell command -v gatesyn)
+LAYPNR ?= $(shell command -v laypnr)
+POPPY ?= $(shell command -v poppy)
+EQCHECK ?= $(shell command -v eqcheck)
+
+ifeq ($(strip $(GATESYN)),)
+$(error gatesyn is not on PATH)
+endif
+ifeq ($(strip $(LAYPNR)),)
+$(error laypnr is not on PATH)
+endif
+
+# Layout tool for the stock flow
+export OPENROAD_EXE := $(LAYPNR)
+
+# Synthesis command; the design's settings come from the environment of the call
+SYNTH_CMD = SYNTH_VT='L R SL' SYNTH_EFFORT=high \
+	$(GATESYN) --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl
