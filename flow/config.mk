@@ -1,0 +1,49 @@
+# BOLAN-SCHED flow settings
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/..)
+BUILD_DIR := $(PROJECT_DIR)/build/flow
+
+# Design
+export DESIGN_NAME = bolan_sched
+export DESIGN_NICKNAME = bolan_sched
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/constraints/bolan_sched_func.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+export FLOW_SCAN_EN_FREE = 1
+
+# Platform, trimmed to M7 at build time
+export PLATFORM = asap7
+export PLATFORM_DIR = $(BUILD_DIR)/platform/asap7_m7
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export WORK_HOME = $(BUILD_DIR)/orfs
+export NUM_CORES = 8
+
+# Corners, with the memory's only view in both
+MEMORY_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_32x46.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_32x46.lef
+export ADDITIONAL_LIBS = $(MEMORY_LIB)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIB)
+
+# Floorplan
+export FLOORPLAN_PLAN = $(BUILD_DIR)/plan/floorplan_plan.tcl
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/taps.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/supply_pins.tcl
+
+# Placement
+export PLACE_DENSITY = 0.72
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export SCAN_NO_CHAIN_END = *.stage1*
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
