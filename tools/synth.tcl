@@ -41,7 +41,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
-read_rtl -top $top -parameter N_ARRAYS=[need N_ARRAYS] {*}$rtl
+read_rtl -top $top {*}$rtl
 link_design $top
 
 # Instantiated clock gates stay, also those held open
