@@ -17,7 +17,6 @@ REPORTS := $(BUILD)/orfs/reports/asap7/bolan_sched/base
 
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/bolan_sched_func.sdc
-N_ARRAYS ?= 4
 
 # Cells barred everywhere, and in synthesis also the scan flops and clock gates
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
@@ -47,12 +46,12 @@ $(PLATFORM_DIR)/config.mk: $(SIGNATURES)/platform
 synth: $(SYNTH_DIR)/bolan_sched.v
 
 $(SIGNATURES)/synth: FORCE | $(PLATFORM_DIR)/config.mk
-	$(call signature,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk $(PLATFORM_DIR)/config.mk,$(N_ARRAYS) $(SYNTH_DONT_USE))
+	$(call signature,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk $(PLATFORM_DIR)/config.mk,$(SYNTH_DONT_USE))
 
 $(SYNTH_DIR)/bolan_sched.v: $(SIGNATURES)/synth
 	@mkdir -p $(SYNTH_DIR)
 	DESIGN_NAME=bolan_sched SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-	SDC_FILE=$(SDC) SYNTH_RTL='$(RTL)' N_ARRAYS=$(N_ARRAYS) NUM_CORES=8 \
+	SDC_FILE=$(SDC) SYNTH_RTL='$(RTL)' NUM_CORES=8 \
 	DONT_USE_CELLS='$(SYNTH_DONT_USE)' $(SYNTH_CMD) 2>&1 | tee $(SYNTH_DIR)/synth.log; \
 	test $${PIPESTATUS[0]} -eq 0
 
