@@ -104,7 +104,7 @@ Findings on the plan
    * - M3
      - The 24-cycle bound had no end point.
      - M
-     - Measured to the condition bits loaded at the slot edge; 21 cycles at
+     - Measured to the condition bits loaded at the slot edge; 22 cycles at
        most by construction.
      - Model assertion on every run; bench check of the first grant after an
        update.

@@ -128,8 +128,9 @@ Access timing
    flops. In the cycle x in which the synchronized request is first seen high,
    with no access pending, address, direction and data are copied (from the
    ``cfg_clk`` flops, which you hold stable).
-2. The access is performed at the end of the first cycle 15 after cycle x in
-   which the block is active. A write to ``RB_ADDR`` then reads the word in
+2. The access is performed at the end of the first cycle 15 after cycle x
+   (a copy made in cycle 15 waits for the next slot's cycle 15) in which the
+   block is active. A write to ``RB_ADDR`` then reads the word in
    cycle 8 of the next slot and loads ``RB_GUAR`` and ``RB_BEST`` at the end of
    cycle 10.
 3. Once performed (for ``RB_ADDR``, once the data are loaded), and while the
@@ -179,7 +180,27 @@ Backpressure around the issue cycle               Sampled in cycle 10 or
                                                   slot; in 11 to 14: no edge in
                                                   the next merge
 Decrement of an empty pair                        Counts stay at zero
+Status bit set while a W1C write clears it        The bit stays set
+``PAR_INJ`` used while a write changes it         The written value wins
+Fill edge removed by the issue check              Still counted in
+                                                  ``FILL_EDGES``
+Readback in a sweep slot                          The readback takes the
+                                                  cycle-8 read of every input;
+                                                  the sweep step waits a slot.
+                                                  A readback never quantizes.
 ================================================  ==============================
+
+``SWEEP`` reads 0 from the cycle after the last sweep read (address 31).
+``CFG_STATUS.SCHED_RESET`` is set by the ``sched_clk`` domain's synchronized
+reset, passed through a two-flop synchronizer into ``cfg_clk``, so it rises a
+few ``cfg_clk`` cycles after ``sched_rst_n`` falls and stays set until it is
+cleared or ``cfg_rst_n`` resets it. When both resets overlap, the bit is set
+if the ``sched_clk`` domain is still in reset after ``cfg_rst_n`` has ended.
+
+The outputs of the ``sched_clk`` domain go low within three ``sched_clk``
+cycles of the fall of ``sched_rst_n`` (two synchronizer flops and the output
+flop). Hold ``csr_req`` low while ``cfg_rst_n`` is low; a request held high
+through the reset is seen as a new request after it.
 
 One case needs care. The ``sched_clk`` side copies a request only on a rising
 edge of the synchronized request. After a reset of the ``sched_clk`` domain a

@@ -57,7 +57,7 @@ Operations
 Operation      Effect on word (i, j)
 =============  ==============================================================
 update         class 1: g = min(g + cells, 1,048,575); class 0:
-               b = min(b + cells, 16,777,215). Hitting the maximum sets
+               b = min(b + cells, 16,777,215). A sum at or above the maximum sets
                ``SAT_ERR[i]``.
 decrement      one envelope: if g >= 8 then g = g - 8, else b = max(0,
                b - (8 - g)) and g = 0.
@@ -169,11 +169,13 @@ When                           What happens
 =============================  ================================================
 slot k-1, cycle 5              Diagonal sums of we() as seen in cycle 5.
 slot k-1, cycles 7 to 6+N      Ranking: one leading wave a cycle.
-slot k-1, cycle 14             Carried weights and the drop rule, from we()
-                               and f() as seen in cycle 14.
-slot k-1, cycle 15             Condition bits from we() as seen in cycle 15;
-                               loaded at the end of cycle 15 with the leading
-                               waves and the carried matching of pass k.
+slot k-1, cycle 12             Carried weights and the drop rule, from we()
+                               and f() as seen in cycle 12.
+slot k-1, cycles 13 to 15      Condition bits, rows 0-10 from we() as seen in
+                               cycle 13, rows 11-21 in cycle 14, rows 22-31
+                               in cycle 15; all loaded at the end of cycle 15
+                               with the leading waves and the carried
+                               matching of pass k.
 slot k, cycles 0 to 15         Each array decides two diagonals a cycle.
 slot k+1, cycles 5 and 6       Merge: matching weights of every array.
 slot k+1, cycle 7              Choice of the heaviest array.
@@ -201,20 +203,23 @@ Carried matching and condition bits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The carried matching of pass k is the issued matching I(k-2), held in the
-issue register since cycle 11 of slot k-1. Row i has carried edge (i, c(i))
+issue register from cycle 12 of slot k-1. Row i has carried edge (i, c(i))
 when I(k-2) matches input i to output c(i).
 
-In cycle 14 of slot k-1, for every carried edge (i, c(i)):
+In cycle 12 of slot k-1, for every carried edge (i, c(i)):
 
 * the edge is dropped when f(i, c(i)) = 1 or we(i, c(i)) = 0, both as seen in
-  cycle 14, because the grant already issued for it will empty the pair;
+  cycle 12, because the grant already issued for it will empty the pair;
 * otherwise it is kept, and its carried weight is cw = we(i, c(i)).
 
 For row i, cr(i) is the carried weight of its kept edge, or 0 when it has no
 kept edge; for column j, cc(j) likewise. Kept edges start the pass alive.
 
-In cycle 15 each crosspoint that is not a carried edge (kept or dropped)
-computes four condition bits from v = we(i, j) as seen in cycle 15:
+Each crosspoint that is not a carried edge (kept or dropped) computes four
+condition bits from v = we(i, j), in three row groups: rows 0 to 10 with v as
+seen in cycle 13, rows 11 to 21 in cycle 14 and rows 22 to 31 in cycle 15.
+The groups share one set of comparators, so the first two groups are held in a
+staging register until the end of cycle 15.
 
 ====  ===========================  ==========================================
 Bit   Condition                    Used when
@@ -292,7 +297,10 @@ in slot k has landed (cycle 5).
   with ``ig_gnt_output[i]`` naming its output. Both are 0 on other inputs and
   in other cycles.
 * End of cycle 15: ``xb_sel_valid[j]`` and ``xb_sel_input[j]`` are loaded with
-  I(k) seen by output, and hold through slot k+2. Outputs not in I(k) show
+  I(k) seen by output, and hold through slot k+2. I(k) seen by output is
+  formed with the issue register: the chosen matching's inverse is registered
+  at the end of cycle 10, and the same issue check loads it at the end of
+  cycle 11. Outputs not in I(k) show
   valid 0 and input 0.
 * Slot k+2, cycle 0: each input of I(k) reads its pair for the decrement.
 
@@ -313,19 +321,22 @@ Backpressure
 
 So an output whose ``eg_bp`` is held high gets no edge in any pass, and a
 one-cycle pulse in any cycle removes the output from the next issue or the
-next merge. The response time is 21 cycles at most: when ``eg_bp[j]`` is
-sampled high in cycle p of a slot, ``xb_sel_valid[j]`` is low in the first slot
-that starts 21 cycles or less after cycle p (one slot later for p = 0 to 10
-or 15, two slots later for p = 11 to 14). A select already issued is never
-withdrawn, because its envelope is in flight.
+next merge. When ``eg_bp[j]`` is sampled high in cycle p, exactly one slot
+starts 6 to 21 cycles after cycle p, and it has no select to output j. For p
+= 0 to 10 that is the next slot; for p = 11 to 15 it is the slot after, and
+the next slot may still carry a select issued before cycle p. A select already
+issued is never withdrawn, because its envelope is in flight.
 
 Bounds
 ~~~~~~
 
 * Update to condition bits: an update accepted in cycle c shows in the live
-  weight in cycle c+6 and in the condition bits loaded at the end of the first
-  cycle 15 at or after c+6, so within 21 cycles of acceptance (c = 11). The
-  requirement is 24.
+  weight in cycle c+6. Its crosspoint's condition bits take it in the first
+  cycle of its row group (13, 14 or 15 of a slot) at or after c+6 and are
+  loaded at the end of that slot's cycle 15. The longest case is c = 9 on
+  rows 0 to 10: the weight shows in cycle 15, after that row group, so the
+  bits that include it load at the end of cycle 15 of the next slot, 22
+  cycles after acceptance. The requirement is 24.
 * Decrement: lands in cycle 5 of the slot after the grant, before the merge of
   that slot reads it.
 * Sweep: a write of any threshold restarts the sweep at address 0. Each slot's
