@@ -10,6 +10,7 @@ B_MAX = (1 << 24) - 1
 FIRST_ISSUE_SLOT = 4
 ACTIVE_CYCLE = FIRST_ISSUE_SLOT * SLOT + 12
 COND_BOUND = 24
+ROW_GROUPS = ((13, range(0, 11)), (14, range(11, 22)), (15, range(22, 32)))
 ALL_PORTS = (1 << PORTS) - 1
 
 RESET_THRESHOLDS = [8 << n for n in range(14)]
@@ -211,6 +212,8 @@ class BolanModel:
         # register accesses and bound tracking
         self.accesses = []
         self.pending_cond = []
+        self.cond_captured = []
+        self.staged_cond = [[0] * PORTS for _ in range(PORTS)]
         self.end_actions = []
 
     # pin outputs of the current cycle
@@ -303,9 +306,12 @@ class BolanModel:
                 self.fill_edges = (self.fill_edges + self.fill_count) & MASK32
         elif t == 11:
             self.issue(n)
-        elif t == 14:
+        elif t == 12:
             self.prepare_carried()
+        elif t in (13, 14):
+            self.condition_group(n, t)
         elif t == 15:
+            self.condition_group(n, t)
             self.slot_end(n, eg_bp)
 
         # close the cycle
@@ -423,7 +429,7 @@ class BolanModel:
             w, f = quantize(g, b, self.thresholds)
             self.live_loads.setdefault(n + 2, []).append((i, op.addr, w, f))
             if op.kind == "upd":
-                self.pending_cond.append((op.accept_cycle, n + 2))
+                self.pending_cond.append((op.accept_cycle, n + 2, i))
 
         # error flags win over a clear at the same edge, a PAR_INJ write wins over its use
         if par_set or sat_set or inj_used:
@@ -518,15 +524,17 @@ class BolanModel:
             self.next_cc[c] = we[i][c]
         self.next_issued_col = list(self.issued)
 
-    def slot_end(self, n, eg_bp):
+    def condition_group(self, n, t):
+        """Condition bits of one row group, from the effective weights seen in cycle t."""
         we = self.effective()
-
-        # condition bits of the next pass
+        rows = dict(ROW_GROUPS)[t]
         cr = self.next_cr
         cc = self.next_cc
         carried = self.next_issued_col
-        cond = []
-        for i in range(PORTS):
+        if t == 13:
+            self.staged_cond = [None] * PORTS
+            self.cond_captured = []
+        for i in rows:
             row = []
             wrow = we[i]
             cri = cr[i]
@@ -545,7 +553,19 @@ class BolanModel:
                 if v > cri + ccj:
                     bits |= 8
                 row.append(bits)
-            cond.append(row)
+            self.staged_cond[i] = row
+
+        # updates whose live weight this group takes
+        keep = []
+        for accept, visible, i in self.pending_cond:
+            if visible <= n and i in rows:
+                self.cond_captured.append(accept)
+            else:
+                keep.append((accept, visible, i))
+        self.pending_cond = keep
+
+    def slot_end(self, n, eg_bp):
+        cond = self.staged_cond
 
         # run the arrays of the next pass
         results = []
@@ -558,17 +578,13 @@ class BolanModel:
         self.pass_carried = [(i, c) for i, c in enumerate(self.next_carried_col) if c >= 0]
 
         # bound from update to condition bits
-        keep = []
-        for accept, visible in self.pending_cond:
-            if visible <= n:
-                latency = n + 1 - accept
-                self.cond_latency_max = max(self.cond_latency_max, latency)
-                if latency > COND_BOUND:
-                    raise ModelError("update accepted in cycle %d reached the condition bits after %d cycles"
-                                     % (accept, latency))
-            else:
-                keep.append((accept, visible))
-        self.pending_cond = keep
+        for accept in self.cond_captured:
+            latency = n + 1 - accept
+            self.cond_latency_max = max(self.cond_latency_max, latency)
+            if latency > COND_BOUND:
+                raise ModelError("update accepted in cycle %d reached the condition bits after %d cycles"
+                                 % (accept, latency))
+        self.cond_captured = []
 
         # selects and backpressure mask
         sel = [-1] * PORTS

@@ -30,14 +30,16 @@ module bolan_sched_tb;
 
   // An update accepted in cycle c of slot s on an idle input and output, with nothing
   // else in its row or column, is granted by cycle 12 of slot s+3 at the latest. Its
-  // live weight shows in cycle c+6 and the condition bits take it at the end of the
-  // first cycle 15 at or after c+6. That pass runs in the next slot, every array grants
-  // the crosspoint because its row and column see no other weight, and the merge and
-  // issue follow one slot later with the grant in cycle 12. The worst case is c = 11:
-  // live weight in cycle 1 of slot s+1, condition bits at the end of slot s+1, pass in
-  // slot s+2, grant in cycle 12 of slot s+3, which is 48 + 12 - 11 = 49 cycles later.
-  // The fill step can only make the grant earlier.
-  localparam int IDLE_GRANT_BOUND = 49;
+  // live weight shows in cycle c+6, and its row group's condition bits (rows 0-10 in
+  // cycle 13, 11-21 in 14, 22-31 in 15) take it in the first such cycle at or after
+  // c+6; every group loads at the end of cycle 15. That pass runs in the next slot,
+  // every array grants the crosspoint because its row and column see no other weight,
+  // and the merge and issue follow one slot later with the grant in cycle 12. The worst
+  // case is c = 9 on rows 0-10: live weight in cycle 15 of slot s, after the group's
+  // cycle 13, so condition bits at the end of slot s+1, pass in slot s+2, grant in
+  // cycle 12 of slot s+3, which is 48 + 12 - 9 = 51 cycles later. The fill step can
+  // only make the grant earlier.
+  localparam int IDLE_GRANT_BOUND = 51;
 
   // Backpressure sampled in cycle p keeps the output out of the last slot that starts
   // at most 21 cycles after p. A slot starting in cycle S is that slot for every p
