@@ -83,6 +83,13 @@ module bolan_csr (
   logic [31:0] sat_err_status;
   logic [31:0] clear_bits;
 
+  logic        fills_count;
+  logic        edges_count;
+  logic        slots_count;
+  logic        slot_issued;
+  logic [31:0] counter_base;
+  logic [5:0]  counter_step;
+  logic [31:0] counter_sum;
   logic        slots_clk;
   logic        edges_clk;
   logic        fills_clk;
@@ -352,14 +359,30 @@ module bolan_csr (
       par_inj <= par_inj & ~par_inj_used;
   end
 
-  // Issue counters, cleared by any write
+  // Share one adder among the issue counters, which count in cycles 10, 12 and 13
+  assign fills_count = cyc == 4'd10;
+  assign edges_count = cyc == 4'd12;
+  assign slots_count = cyc == 4'd13 && slot_issued;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      slot_issued <= 1'b0;
+    else
+      slot_issued <= edges_count && count_slot;
+  end
+
+  assign counter_base = (fill_edges & {32{fills_count}}) | (issue_edges & {32{edges_count}}) | (issue_slots & {32{cyc == 4'd13}});
+  assign counter_step = (fills_count ? {4'd0, count_fill} : 6'd0) | (edges_count ? count_edges : 6'd0) | {5'd0, cyc == 4'd13};
+  assign counter_sum = counter_base + {26'd0, counter_step};
+
+  // Clear a counter on any write to it
   assign slots_write = write_strobe && access_addr == ADDR_ISSUE_SLOTS;
   assign edges_write = write_strobe && access_addr == ADDR_ISSUE_EDGES;
   assign fills_write = write_strobe && access_addr == ADDR_FILL_EDGES;
 
   bolan_clock_gate u_slots_gate (
     .clk    (clk),
-    .en     ((cyc == 4'd12 && count_slot) || slots_write),
+    .en     (slots_count || slots_write),
     .rst    (rst),
     .scan_en(scan_en),
     .gclk   (slots_clk)
@@ -369,12 +392,12 @@ module bolan_csr (
     if (rst || slots_write)
       issue_slots <= '0;
     else
-      issue_slots <= issue_slots + 32'd1;
+      issue_slots <= counter_sum;
   end
 
   bolan_clock_gate u_edges_gate (
     .clk    (clk),
-    .en     (cyc == 4'd12 || edges_write),
+    .en     (edges_count || edges_write),
     .rst    (rst),
     .scan_en(scan_en),
     .gclk   (edges_clk)
@@ -384,12 +407,12 @@ module bolan_csr (
     if (rst || edges_write)
       issue_edges <= '0;
     else
-      issue_edges <= issue_edges + {26'd0, count_edges};
+      issue_edges <= counter_sum;
   end
 
   bolan_clock_gate u_fills_gate (
     .clk    (clk),
-    .en     (cyc == 4'd10 || fills_write),
+    .en     (fills_count || fills_write),
     .rst    (rst),
     .scan_en(scan_en),
     .gclk   (fills_clk)
@@ -399,7 +422,7 @@ module bolan_csr (
     if (rst || fills_write)
       fill_edges <= '0;
     else
-      fill_edges <= fill_edges + {30'd0, count_fill};
+      fill_edges <= counter_sum;
   end
 
   // Sweep all 32 addresses after a threshold write, one per slot without a readback

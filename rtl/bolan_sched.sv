@@ -1,7 +1,7 @@
 // BOLAN-SCHED crossbar scheduler top
 
 module bolan_sched #(
-  parameter int N_ARRAYS = 4
+  parameter int N_ARRAYS = 1
 ) (
   input  logic [31:0]  ig_upd_valid,
   output logic [31:0]  ig_upd_ready,
@@ -56,12 +56,15 @@ module bolan_sched #(
   logic [127:0]              wb_weight;
   logic [31:0]               wb_flag;
 
-  logic [4095:0]             weight_eff;
-  logic [1023:0]             flag;
+  logic [4095:0]             live_weight;
+  logic [1023:0]             several;
+  logic [31:0]               row_open;
+  logic [31:0]               column_open;
   logic [31:0]               bpm;
   logic [5*N_ARRAYS-1:0]     lead;
 
-  logic [4095:0]             cond;
+  logic [2815:0]             cond_staged;
+  logic [1279:0]             cond_direct_low;
   logic [31:0]               carried_row_kept;
   logic [159:0]              carried_row_output;
   logic [31:0]               carried_col_kept;
@@ -71,6 +74,8 @@ module bolan_sched #(
   logic [160*N_ARRAYS-1:0]   result_row_output;
   logic [32*N_ARRAYS-1:0]    result_col_granted;
 
+  logic [31:0]               chosen_valid;
+  logic [159:0]              chosen_output;
   logic [31:0]               issue_valid;
   logic [159:0]              issue_output;
   logic [31:0]               select_valid;
@@ -151,30 +156,34 @@ module bolan_sched #(
 
   // Live and effective weights
   bolan_weights u_weights (
-    .clk       (sched_clk),
-    .rst       (sched_rst),
-    .scan_en   (scan_en),
-    .wb_valid  (wb_valid),
-    .wb_output (wb_output),
-    .wb_weight (wb_weight),
-    .wb_flag   (wb_flag),
-    .in_mask   (in_mask),
-    .out_mask  (out_mask),
-    .bpm       (bpm),
-    .weight_eff(weight_eff),
-    .flag      (flag)
+    .clk        (sched_clk),
+    .rst        (sched_rst),
+    .scan_en    (scan_en),
+    .wb_valid   (wb_valid),
+    .wb_output  (wb_output),
+    .wb_weight  (wb_weight),
+    .wb_flag    (wb_flag),
+    .in_mask    (in_mask),
+    .out_mask   (out_mask),
+    .bpm        (bpm),
+    .live_weight(live_weight),
+    .several    (several),
+    .row_open   (row_open),
+    .column_open(column_open)
   );
 
   // Leading waves
   bolan_diag_sum #(
     .N_ARRAYS(N_ARRAYS)
   ) u_diag_sum (
-    .clk       (sched_clk),
-    .rst       (sched_rst),
-    .scan_en   (scan_en),
-    .cyc       (cyc),
-    .weight_eff(weight_eff),
-    .lead      (lead)
+    .clk        (sched_clk),
+    .rst        (sched_rst),
+    .scan_en    (scan_en),
+    .cyc        (cyc),
+    .live_weight(live_weight),
+    .row_open   (row_open),
+    .column_open(column_open),
+    .lead       (lead)
   );
 
   // Carried matching and condition bits
@@ -183,13 +192,18 @@ module bolan_sched #(
     .rst               (sched_rst),
     .scan_en           (scan_en),
     .cyc               (cyc),
-    .weight_eff        (weight_eff),
-    .flag              (flag),
+    .live_weight       (live_weight),
+    .several           (several),
+    .row_open          (row_open),
+    .column_open       (column_open),
+    .chosen_valid      (chosen_valid),
+    .chosen_output     (chosen_output),
     .issue_valid       (issue_valid),
     .issue_output      (issue_output),
     .select_valid      (select_valid),
     .select_input      (select_input),
-    .cond              (cond),
+    .cond_staged       (cond_staged),
+    .cond_direct_low   (cond_direct_low),
     .carried_row_kept  (carried_row_kept),
     .carried_row_output(carried_row_output),
     .carried_col_kept  (carried_col_kept),
@@ -204,7 +218,8 @@ module bolan_sched #(
       .scan_en           (scan_en),
       .cyc               (cyc),
       .lead              (lead[5*a +: 5]),
-      .cond              (cond),
+      .cond_staged       (cond_staged),
+      .cond_direct_low   (cond_direct_low),
       .carried_row_kept  (carried_row_kept),
       .carried_row_output(carried_row_output),
       .carried_col_kept  (carried_col_kept),
@@ -224,14 +239,16 @@ module bolan_sched #(
     .scan_en           (scan_en),
     .cyc               (cyc),
     .issue_en          (issue_en),
-    .weight_eff        (weight_eff),
-    .out_mask          (out_mask),
+    .live_weight       (live_weight),
+    .row_open          (row_open),
+    .column_open       (column_open),
     .result_row_granted(result_row_granted),
     .result_row_output (result_row_output),
     .result_col_granted(result_col_granted),
     .carried_row_kept  (carried_row_kept),
-    .carried_row_output(carried_row_output),
     .eg_bp             (eg_bp),
+    .chosen_valid      (chosen_valid),
+    .chosen_output     (chosen_output),
     .issue_valid       (issue_valid),
     .issue_output      (issue_output),
     .select_valid      (select_valid),

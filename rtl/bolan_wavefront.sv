@@ -6,7 +6,8 @@ module bolan_wavefront (
   input  logic          scan_en,
   input  logic [3:0]    cyc,
   input  logic [4:0]    lead,
-  input  logic [4095:0] cond,
+  input  logic [2815:0] cond_staged,
+  input  logic [1279:0] cond_direct_low,
   input  logic [31:0]   carried_row_kept,
   input  logic [159:0]  carried_row_output,
   input  logic [31:0]   carried_col_kept,
@@ -35,10 +36,16 @@ module bolan_wavefront (
   logic [159:0]  row_column;
 
   logic [1023:0] open;
-  logic [1023:0] grant;
-  logic [1023:0] grant_first;
+  logic [31:0]   both_diagonals;
+  logic [31:0]   row_even;
+  logic [31:0]   row_odd;
+  logic [31:0]   column_even;
+  logic [31:0]   column_odd;
+  logic [31:0]   row_first;
+  logic [31:0]   row_second;
+  logic [31:0]   column_first;
+  logic [31:0]   column_second;
   logic [31:0]   row_grant_now;
-  logic [31:0]   row_first_now;
   logic [31:0]   column_grant_now;
   logic [159:0]  column_now;
 
@@ -63,39 +70,63 @@ module bolan_wavefront (
   assign column_open_alive = ~column_granted & carried_col_kept & ~column_dead;
   assign column_open_alone = ~column_granted & ~(carried_col_kept & ~column_dead);
 
-  // Decide both diagonals at every crosspoint
+  // Find the open crosspoints
   for (genvar i = 0; i < 32; i++) begin : g_row
     for (genvar j = 0; j < 32; j++) begin : g_column
-      localparam int POINT = 32 * i + j;
-      localparam int LEFT = 32 * i + (j + 31) % 32;
-      localparam int BELOW = 32 * ((i + 1) % 32) + j;
-      localparam int DIAGONAL = (j - i + 32) % 32;
-
       logic [3:0] bits;
 
-      assign bits = cond[4*POINT +: 4];
-      assign open[POINT] = (bits[0] && row_open_alone[i] && column_open_alone[j])
-                        || (bits[1] && row_open_alive[i] && column_open_alone[j])
-                        || (bits[2] && row_open_alone[i] && column_open_alive[j])
-                        || (bits[3] && row_open_alive[i] && column_open_alive[j]);
-      assign grant_first[POINT] = open[POINT] && first_diagonal[DIAGONAL];
-      assign grant[POINT] = grant_first[POINT]
-                         || (open[POINT] && second_diagonal[DIAGONAL]
-                             && !open[LEFT] && !open[BELOW]);
+      // Rows 22 to 31 arrive inverted
+      if (i < 22) begin : g_staged
+        assign bits = cond_staged[4*(32*i+j) +: 4];
+      end else begin : g_direct
+        assign bits = ~cond_direct_low[4*(32*(i-22)+j) +: 4];
+      end
+      assign open[32*i+j] = (bits[0] && row_open_alone[i] && column_open_alone[j])
+                         || (bits[1] && row_open_alive[i] && column_open_alone[j])
+                         || (bits[2] && row_open_alone[i] && column_open_alive[j])
+                         || (bits[3] && row_open_alive[i] && column_open_alive[j]);
     end
   end
 
-  // Collect the grants of this cycle by row and by column
+  // Read each row's and each column's crosspoint on both diagonals. The two diagonals
+  // of a cycle differ in parity, so one tree over the even diagonals and one over the
+  // odd ones find both, each with half the inputs of a tree per diagonal.
+  assign both_diagonals = first_diagonal | second_diagonal;
+
   always_comb begin
+    row_even = '0;
+    row_odd = '0;
+    column_even = '0;
+    column_odd = '0;
     for (int i = 0; i < 32; i++) begin
-      row_grant_now[i] = |grant[32*i +: 32];
-      row_first_now[i] = |grant_first[32*i +: 32];
+      for (int j = 0; j < 32; j++) begin
+        logic hit;
+
+        hit = open[32*i+j] && both_diagonals[(j-i+32)%32];
+        if ((j - i + 32) % 2 == 0) begin
+          row_even[i] = row_even[i] | hit;
+          column_even[j] = column_even[j] | hit;
+        end else begin
+          row_odd[i] = row_odd[i] | hit;
+          column_odd[j] = column_odd[j] | hit;
+        end
+      end
     end
-    for (int j = 0; j < 32; j++) begin
-      column_grant_now[j] = 1'b0;
-      for (int i = 0; i < 32; i++)
-        column_grant_now[j] = column_grant_now[j] | grant[32*i+j];
-    end
+    row_first = first_index[0] ? row_odd : row_even;
+    row_second = first_index[0] ? row_even : row_odd;
+    column_first = first_index[0] ? column_odd : column_even;
+    column_second = first_index[0] ? column_even : column_odd;
+  end
+
+  // Grant every open crosspoint on the first diagonal. A second-diagonal crosspoint
+  // (i, j) yields to (i, j-1), the first of its row, and to (i+1, j), the first of its
+  // column.
+  always_comb begin
+    for (int i = 0; i < 32; i++)
+      row_grant_now[i] = row_first[i] || (row_second[i] && !row_first[(i+1)%32]);
+    for (int j = 0; j < 32; j++)
+      column_grant_now[j] = column_first[j]
+                            || (column_second[j] && !column_first[(j+31)%32]);
   end
 
   // Find the column of each row's grant, one further on the second diagonal
@@ -103,11 +134,11 @@ module bolan_wavefront (
     for (int i = 0; i < 32; i++)
       first_column[5*i +: 5] = first_index + 5'(i);
     for (int i = 0; i < 32; i++)
-      column_now[5*i +: 5] = row_first_now[i] ? first_column[5*i +: 5]
-                                              : first_column[5*((i+1)%32) +: 5];
+      column_now[5*i +: 5] = row_first[i] ? first_column[5*i +: 5]
+                                          : first_column[5*((i+1)%32) +: 5];
   end
 
-  // Hold the column of each granted row; the grant comes too late for a clock gate
+  // Hold the column of each granted row. The grant comes too late for a clock gate.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 32; i++)
       if (row_grant_now[i])
