@@ -121,3 +121,36 @@ check: $(RESULTS)/3_place.def
 
 clean:
 	rm -rf $(BUILD)
+
+# Continuous integration: sign-off of the function, the flow, early sign-off and checks
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+
+# Verification of the last netlist of the flow: equivalence, start-up from X and scan shift
+VERIF := build/verif
+VERIF_ODB ?= $(RESULTS)/3_place.odb
+NETLIST ?= $(VERIF)/netlist/bolan_sched.v
+SCAN_REPORT ?= $(REPORTS)/scan_chains.rpt
+EQUIV_SYNTH ?= $(RESULTS)/1_2_yosys.v
+EQUIV_RTL ?= $(RTL)
+VERIF_THREADS ?= 4
+EQUIV_WALL ?= 3600
+STARTUP_RTL_DIR ?=
+
+.PHONY: equiv startup scan
+
+# Written anew on every call, so that verification never starts the flow again
+$(VERIF)/netlist/bolan_sched.v: FORCE
+	tools/write_netlist.sh $(VERIF_ODB) $@
+
+equiv: $(NETLIST)
+	tools/equiv.sh --netlist $(NETLIST) --synth $(EQUIV_SYNTH) --rtl '$(EQUIV_RTL)' --build $(VERIF)/equiv \
+		--threads $(VERIF_THREADS) --wall $(EQUIV_WALL)
+
+startup:
+	STARTUP_BUILD=$(VERIF)/startup STARTUP_THREADS=$(VERIF_THREADS) STARTUP_RTL_DIR='$(STARTUP_RTL_DIR)' \
+		tools/startup.sh
+
+scan: $(NETLIST)
+	tools/scan.sh --netlist $(NETLIST) --report $(SCAN_REPORT) --build $(VERIF)/scan --threads $(VERIF_THREADS)
