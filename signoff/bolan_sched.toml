@@ -3,9 +3,34 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/bolan_sched/synth.v"
-def = "build/bolan_sched/final.def"
-gds = "build/bolan_sched/final.gds"
+synth = "build/flow/synth/bolan_sched.v"
+def = "build/flow/orfs/results/asap7/bolan_sched/base/6_final.def"
+gds = "build/flow/orfs/results/asap7/bolan_sched/base/6_final.gds"
+
+# Kit trimmed to M7 at build time
+[platform]
+lef = ["build/flow/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
+       "build/flow/platform/asap7_m7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+       "build/flow/platform/asap7_m7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+       "build/flow/platform/asap7_m7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+
+# Port drive and load, and the budgets of the test ports
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
 
 # Modes
 [[mode]]
@@ -35,6 +60,12 @@ from = ["sched_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous at the pin and pass a two-flop synchronizer of their own domain"
 
+# Scan lockup latch
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "one lockup latch where the scan chain passes from the sched_clk tree to the cfg_clk tree"
+
 # Register port
 [[crossing]]
 scheme = "synchroniser"
@@ -48,7 +79,7 @@ reason = "address, direction and data are held by the four-phase handshake and c
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_csr.ack_level*", "u_sched_reset.*"]
+from = ["u_csr.ack_level*", "u_slot_timer.reset_hold*"]
 reason = "the acknowledge level and the scheduler reset state cross into cfg_clk through two-flop synchronizers"
 
 [[crossing]]
