@@ -179,7 +179,10 @@ Second set of cases
      - S
      - M7 straps run to the north and south core edges; sign-off's IR sources
        are placed at those ends only, and the straps are sized from that.
-     - Sign-off IR run with sources at the strap ends (pending).
+     - Placed IR estimate fed at the strap ends only: 32.8% at SS (run
+       *First placements at N_ARRAYS = 4*), against 3%; listed as open.
+       The block's supply pins are the strap ends alone, so sign-off's IR
+       check feeds the same points (pending a routed database).
    * - C3
      - After a ``sched_clk`` reset, write A waits; a ``cfg_clk`` reset
        withdraws it; write B follows at once and is acknowledged by A's late

@@ -449,6 +449,89 @@ bolan_reset_sync       2       Reset synchronizer with test bypass
 bolan_clock_gate       many    Clock gate: opens on enable, reset or scan_en
 =====================  ======  ================================================
 
+Timing budgets
+--------------
+
+All paths are timed at SS (0.63 V, 100 C) with 5% derates, early and late, on
+cells and nets (10% on the SRAM, which has only a typical view).
+
+=====================================  ==========================================
+Path                                   Budget
+=====================================  ==========================================
+Register to register                   909 ps less 30 ps uncertainty, about 40 ps
+                                       of setup and 5% derate: about 790 ps of
+                                       logic and wire
+``ig_*`` input to flop, flop to        909 - 410 - 30 = 469 ps, one flop at the
+output                                 pin
+Flop to ``xb_*`` output                909 - 320 - 30 = 559 ps
+``eg_bp`` input to flop                909 - 365 - 30 = 514 ps
+``csr_*``                              5,000 - 2,500 - 150 = 2,350 ps
+Hold                                   8 ps at SS and FF; about 50 ps into the
+                                       SRAM inputs, repaired with buffers at
+                                       the macro pins
+=====================================  ==========================================
+
+The register port crossings are bounded to one ``sched_clk`` period with
+``set_max_delay -ignore_clock_latency`` and have no hold check, because the
+handshake holds the data stable for at least two destination cycles.
+
+Floorplan
+---------
+
+The outline follows from the synthesized area. With every flop counted as its
+scan flop, the 99,269 cells take 16,803 um2 and the 32 SRAMs 32 x 6.08 x 11.2
+= 2,179 um2 (run *Placement at N_ARRAYS = 1*). At 66% utilization the core is
+(16,803 + 2,179) / 0.66 = 28,761 um2, which the floorplan script lays out as
+168.53 um wide and 170.64 um high (aspect 1.012, rows of 0.27 um). The data
+flow runs from west to east.
+
+=========================  =============================================================
+Region                     Content and size
+=========================  =============================================================
+West port strip, 4 um      Update input, ready and grant output flops, each port at the
+                           height of its tile row, with its own taps
+Ingress band, 72.4 um      8 tile rows of 21.33 um, one for ports 4r to 4r+3. In each row
+                           two facing pairs of SRAMs: one mirrored (MY, pins east) and
+                           one unmirrored (R0, pins west) face a shared channel, and the
+                           second pair stands back to back with the first
+Ingress channels, 24 um    Each holds two inputs' logic (758 um2 a tile row with the
+                           hold buffers, 5 for each of a macro's 53 inputs), which would
+                           need about 15.6 um at 66%; the 24 um minimum leaves room for
+                           the hold buffers and the macro pin escape
+Crosspoint grid            The live weights, condition bits and the array, with row i at
+                           the height of input i
+Grid east side             Diagonal sums, merge and fill
+East strip                 Select and backpressure flops, each output at its height
+South middle               Register file, register port, synchronizers, clock and reset
+                           entry
+=========================  =============================================================
+
+Pins are placed by script from the port table: 704 on the west edge and 224
+on the east on M4, 113 on the south on M5, in port order, port 0 to the
+south. Every row segment between macros, or between a macro and the core edge,
+gets its own taps, so every cell lies within 30 um of a tap.
+
+Power grid
+----------
+
+The grid uses M1 and M2 rails, M5 vertical straps of 0.12 um at a 5.4 um pitch
+that also cross each SRAM's M4 supply stripes, M6 horizontal straps of
+0.288 um and M7 vertical straps of 0.544 um, both at a 4.48 um pitch. A VDD
+and VSS pair of M7 straps with its spacing blocks 21 of the 70 M7 tracks in a
+pitch, 29.8%; the M6 pair takes 18.4% of M6. Both are within the 30% limit.
+
+The M7 straps are the block's supply pins and run to the north and south core
+edges, because the chip has no M8 over the block and reaches them only there.
+The static drop is therefore judged with the supply fed at the strap ends
+alone. Current then travels up to half the block height (85 um) along M7,
+and a strap fed from both ends with an even load drops I R / 8 at its middle.
+With the power estimated at placement from the flow's default activity
+(about 280 mW at SS, run *First placements at N_ARRAYS = 4*), the drop is
+about 33% on each rail, ten times the 3% allowed. That estimate is not the
+sign-off figure, which uses the workload's activity at the typical corner,
+but no grid within the track limit closes a gap of that size; the limit needs
+either more feed points from the chip or a lower power budget.
+
 Clocking and test
 -----------------
 

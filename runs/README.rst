@@ -1,0 +1,56 @@
+Runs
+====
+
+One row for each run that decided something, newest last. WNS and TNS are
+setup at SS (0.63 V, 100 C) with derates and uncertainty; hold is at FF. Area
+is the standard-cell area without fill, taps or macros. A dash means the stage
+did not produce the figure. Each run has a record beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells / area (um2)
+   * - :doc:`synthesis_sizing` (N_ARRAYS = 4)
+     - 2523f91
+     - synthesis
+     - (estimate +4)
+     - -
+     - -
+     - -
+     - -
+     - 163,060 / 24,107
+   * - :doc:`placement_n4` baseline
+     - 2523f91
+     - placement
+     - -171.8
+     - -53.6
+     - -
+     - 25% of bins over 100%
+     - -
+     - 196,589 placed
+   * - :doc:`placement_n4` with repair after placement
+     - 2523f91
+     - placement
+     - -35.6
+     - -1.08
+     - -130.0
+     - 22% of bins over 100%
+     - -
+     - 196,589 / 26,112
+   * - :doc:`placement_n1`
+     - c99e19b
+     - placement
+     - +22.8
+     - 0.0
+     - -136.4
+     - 26% of die over 100%, 58 tracks over 115%
+     - -
+     - 118,273 / 17,986
