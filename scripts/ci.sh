@@ -60,7 +60,7 @@ function_job=$!
 step flow make place report
 
 # Constraints and taps on the placed design
-step early signoff_step "$OUT/early.signoff.log" --early "$RESULTS/3_place.def" -j 2 --out build/signoff/ci_early
+step early signoff_step "$OUT/early.signoff.log" --early "$RESULTS/3_place.def" -j 4 --out build/signoff/ci_early
 
 # Floorplan and scan targets of the placed design
 step floorplan make check
