@@ -54,3 +54,12 @@ did not produce the figure. Each run has a record beside this file.
      - 26% of die over 100%, 58 tracks over 115%
      - -
      - 118,273 / 17,986
+   * - :doc:`ci_placed`
+     - c99e19b
+     - placement (CI)
+     - +22.8
+     - 0.0
+     - -136.4
+     - as :doc:`placement_n1`
+     - -
+     - 118,273 / 17,986
