@@ -353,7 +353,7 @@ class Run:
         return end, hazards
 
 
-# traffic helpers
+# traffic companions
 
 def keep_backlogged(low, high_range, guaranteed=0.25, inputs=range(PORTS), outputs=range(PORTS)):
     outputs = list(outputs)
@@ -835,13 +835,13 @@ def weight_probes(run, base, rounds, first_round):
     for n in range(14):
         last = run.write(n, base + 4 * n)
     run.finish_access(last)
-    helpers = {}
+    companions = {}
 
-    # hold each helper's count at its level when cycle 14 sees it
+    # hold each companion's count at its level when cycle 14 sees it
     def feed(run, n):
         if n % SLOT:
             return
-        for (k, j), target in helpers.items():
+        for (k, j), target in companions.items():
             need = target - run.count[k][j] - run.queued[k][j]
             if need > 0:
                 run.offer(k, j, 0, need, not_before=n + 1)
@@ -857,26 +857,26 @@ def weight_probes(run, base, rounds, first_round):
             wins = (p + r) % 2 == 0
             if p < 8:
                 i, k, j = rows[2 * p], rows[2 * p + 1], cols[p]
-                helper = (k, j)
+                companion = (k, j)
             else:
                 i, k, j = rows[8 + p], rows[8 + p], cols[2 * p - 7]
-                helper = (i, cols[2 * p - 8])
-            helpers[helper] = base + 4 * (level - 1) + 2
-            probes.append((i, j, helper, base + 4 * level - (0 if wins else 1), wins))
+                companion = (i, cols[2 * p - 8])
+            companions[companion] = base + 4 * (level - 1) + 2
+            probes.append((i, j, companion, base + 4 * level - (0 if wins else 1), wins))
         run.advance_to((start + 4) * SLOT)
 
         # probe pairs in the decision slot, granted two slots later when they outweigh
         decide = run.slot()
-        for i, j, helper, cells, wins in probes:
+        for i, j, companion, cells, wins in probes:
             run.offer(i, j, 0, cells, not_before=decide * SLOT + 3)
         run.advance_to((decide + 2) * SLOT)
-        helpers.clear()
+        companions.clear()
         run.advance_to((decide + 2) * SLOT + 13)
         issued = dict((g[1], g[2]) for g in run.grants if g[0] == run.epoch + (decide + 2) * SLOT + 12)
-        for i, j, helper, cells, wins in probes:
+        for i, j, companion, cells, wins in probes:
             won = issued.get(i) == j
             check(won == wins, "weight probe (%d,%d) against (%d,%d) %s" % (
-                i, j, helper[0], helper[1], "lost" if wins else "won"))
+                i, j, companion[0], companion[1], "lost" if wins else "won"))
 
         # drain before the next round
         for _ in range(60):
