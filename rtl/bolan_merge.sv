@@ -34,6 +34,7 @@ module bolan_merge #(
 
   logic                     slot_end;
   logic                     slot_clk;
+  logic                     edge_clk;
   logic                     base_clk;
   logic                     pick_clk;
   logic                     first_clk;
@@ -141,12 +142,22 @@ module bolan_merge #(
   // edges by column too. Cycles 5 and 6 see the same weights, so all rows go in cycle 5.
   // An ungranted row shows its carried column, which counts when that column stayed
   // free.
+  bolan_clock_gate u_edge_gate (
+    .clk    (clk),
+    .en     (cyc == 4'd4),
+    .rst    (rst),
+    .scan_en(scan_en),
+    .gclk   (edge_clk)
+  );
+
   for (genvar a = 0; a < N_ARRAYS; a++) begin : g_array
     logic [1023:0] hit;
+    logic [31:0]   edge_next;
     logic [31:0]   edge_valid;
     logic [1023:0] point;
     logic [31:0]   row_blocked;
 
+    // Decode each result edge and find the carried edges that survive, in cycle 4
     always_comb begin
       for (int i = 0; i < 32; i++) begin
         logic column_taken;
@@ -156,9 +167,15 @@ module bolan_merge #(
           hit[32*i+j] = result_row_output[160*a + 5*i +: 5] == 5'(j);
           column_taken = column_taken | (hit[32*i+j] && result_col_granted[32*a+j]);
         end
-        edge_valid[i] = result_row_granted[32*a+i] || (carried_kept[i] && !column_taken);
+        edge_next[i] = result_row_granted[32*a+i] || (carried_kept[i] && !column_taken);
       end
+    end
 
+    always_ff @(posedge edge_clk)
+      edge_valid <= edge_next;
+
+    // Keep the edges of non-zero effective weight in cycle 5
+    always_comb begin
       for (int i = 0; i < 32; i++)
         for (int j = 0; j < 32; j++)
           point[32*i+j] = hit[32*i+j] && edge_valid[i] && row_open[i] && column_open[j]
@@ -179,19 +196,27 @@ module bolan_merge #(
   end
 
   // See the kept edges by input and by output
-  always_comb begin
-    used_next = '0;
-    owner_next = '0;
-    for (int a = 0; a < N_ARRAYS; a++) begin
+  for (genvar a = 0; a < N_ARRAYS; a++) begin : g_view
+    logic [31:0]  row_kept;
+    logic [31:0]  column_used;
+    logic [159:0] column_owner;
+
+    always_comb begin
+      column_used = '0;
+      column_owner = '0;
       for (int i = 0; i < 32; i++) begin
-        kept_next[32*a+i] = |base_point[1024*a + 32*i +: 32];
+        row_kept[i] = |base_point[1024*a + 32*i +: 32];
         for (int j = 0; j < 32; j++) begin
-          used_next[32*a+j] = used_next[32*a+j] | base_point[1024*a + 32*i+j];
-          owner_next[160*a + 5*j +: 5] = owner_next[160*a + 5*j +: 5]
-                                       | (5'(i) & {5{base_point[1024*a + 32*i+j]}});
+          column_used[j] = column_used[j] | base_point[1024*a + 32*i+j];
+          column_owner[5*j +: 5] = column_owner[5*j +: 5]
+                                 | (5'(i) & {5{base_point[1024*a + 32*i+j]}});
         end
       end
     end
+
+    assign kept_next[32*a +: 32] = row_kept;
+    assign used_next[32*a +: 32] = column_used;
+    assign owner_next[160*a +: 160] = column_owner;
   end
 
   bolan_clock_gate u_base_gate (
@@ -223,9 +248,11 @@ module bolan_merge #(
     logic [N_ARRAYS-1:0]    best;
 
     // Add the weights of the kept edges in cycle 5, in eight parts of four rows
-    always_comb begin
-      part_next = '0;
-      for (int a = 0; a < N_ARRAYS; a++) begin
+    for (genvar a = 0; a < N_ARRAYS; a++) begin : g_part
+      logic [47:0] part;
+
+      always_comb begin
+        part = '0;
         for (int i = 0; i < 32; i++) begin
           logic [3:0] weight;
 
@@ -233,9 +260,11 @@ module bolan_merge #(
           for (int j = 0; j < 32; j++)
             weight = weight | (live_weight[4*(32*i+j) +: 4]
                                & {4{base_point[1024*a + 32*i+j]}});
-          part_next[48*a + 6*(i/4) +: 6] = part_next[48*a + 6*(i/4) +: 6] + 6'(weight);
+          part[6*(i/4) +: 6] = part[6*(i/4) +: 6] + 6'(weight);
         end
       end
+
+      assign part_next[48*a +: 48] = part;
     end
 
     always_ff @(posedge base_clk)
