@@ -334,9 +334,11 @@ Bounds
   weight in cycle c+6. Its crosspoint's condition bits take it in the first
   cycle of its row group (13, 14 or 15 of a slot) at or after c+6 and are
   loaded at the end of that slot's cycle 15. The longest case is c = 9 on
-  rows 0 to 10: the weight shows in cycle 15, after that row group, so the
-  bits that include it load at the end of cycle 15 of the next slot, 22
-  cycles after acceptance. The requirement is 24.
+  rows 0 to 21: the weight shows in cycle 15, after the groups of cycles 13
+  and 14, so the bits that include it load at the end of cycle 15 of the next
+  slot, 22 cycles after acceptance. The requirement is 24. The bound
+  measurement (``make bound``) applies one update at every acceptance cycle
+  on rows of each group and reports the worst.
 * Decrement: lands in cycle 5 of the slot after the grant, before the merge of
   that slot reads it.
 * Sweep: a write of any threshold restarts the sweep at address 0. Each slot's
