@@ -23,3 +23,7 @@ SYNTH_CMD = SYNTH_VT='L R SL' SYNTH_EFFORT=high \
 # Skew is bounded, or the builder spends it on timing. The registers at ports must stay
 # within 30 ps of the mean arrival, and clock pins under 60 ps of slew at the typical corner.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_slew 55
+
+# Repair options of the timing ECO: pad no ends that already meet the hold margin, so
+# that the ECO touches only what fails
+export ECO_REPAIR_ARGS = -hold_missed_only
