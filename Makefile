@@ -14,6 +14,7 @@ PLAN_DIR := $(BUILD)/plan
 SIGNATURES := $(BUILD)/signatures
 RESULTS := $(BUILD)/orfs/results/asap7/bolan_sched/base
 REPORTS := $(BUILD)/orfs/reports/asap7/bolan_sched/base
+LOGS := $(BUILD)/orfs/logs/asap7/bolan_sched/base
 
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/bolan_sched_func.sdc
@@ -22,11 +23,16 @@ SDC := constraints/bolan_sched_func.sdc
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 SYNTH_DONT_USE := $(FLOW_DONT_USE) SDF*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk DONT_USE_CELLS='$(FLOW_DONT_USE)'
+# Fill after routing, in every threshold flavour so that each implant finds its own, and
+# no decap: its M1 shapes can break spacing to the wires. The platform appends decaps to
+# any list in the flow settings, so the list goes on the command line.
+FLOW_FILL := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
-.PHONY: all platform synth plan floorplan place report picture check clean FORCE
-all: place
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk DONT_USE_CELLS='$(FLOW_DONT_USE)' FILL_CELLS='$(FLOW_FILL)'
+
+.PHONY: all platform synth plan floorplan place report picture check cts route final gds stages eco clean FORCE
+all: final
 
 # A signature holds the hashes of a stage's inputs and is rewritten only when they
 # change, so a stage reruns on new content, never on a new date.
@@ -83,6 +89,7 @@ $(SIGNATURES)/$(1): FORCE | $(RESULTS)/$(2).odb $(4)
 
 $(RESULTS)/$(1).odb: $(SIGNATURES)/$(1)
 	$$(ORFS) $(5)
+	$(6)
 endef
 
 FLOORPLAN_HOOKS := $(PLAN_DIR)/floorplan_plan.tcl $(SDC) flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl
@@ -91,12 +98,32 @@ $(eval $(call flow_stage,2_2_floorplan_macro,2_1_floorplan,2_1_floorplan,flow/ma
 $(eval $(call flow_stage,2_3_floorplan_tapcell,2_2_floorplan_macro,2_1_floorplan,flow/taps.tcl,do-2_3_floorplan_tapcell))
 $(eval $(call flow_stage,2_floorplan,2_3_floorplan_tapcell,2_1_floorplan,flow/pdn.tcl flow/supply_pins.tcl,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
 $(eval $(call flow_stage,3_2_place_iop,2_floorplan,2_floorplan,,do-3_1_place_gp_skip_io do-3_2_place_iop))
-$(eval $(call flow_stage,3_3_place_gp,3_2_place_iop,2_floorplan,flow/scan_stitch.tcl,do-3_3_place_gp))
+$(eval $(call flow_stage,3_3_place_gp,3_2_place_iop,2_floorplan,flow/place_weights.tcl flow/scan_stitch.tcl,do-3_3_place_gp))
 $(eval $(call flow_stage,3_4_place_resized,3_3_place_gp,2_floorplan,,do-3_4_place_resized))
 $(eval $(call flow_stage,3_place,3_4_place_resized,2_floorplan,flow/place_repair.tcl,do-3_5_place_dp do-3_place do-3_place.sdc))
 
+# Clock tree, routing and finishing; their settings live in flow/route.mk
+SHIFT_SDC := constraints/bolan_sched_shift.sdc
+ROUTE_HOOKS := flow/route.mk flow/stage_report.tcl flow/modes.tcl $(SDC) $(SHIFT_SDC)
+CTS_HOOKS := $(ROUTE_HOOKS) tools/tools.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/grt_prepare.tcl
+$(eval $(call flow_stage,4_cts,3_place,3_place,$(CTS_HOOKS),do-4_1_cts do-4_cts))
+# Overflow left by global routing stops the flow; the database is set aside for a look
+GRT_CHECK := $(PYTHON) flow/stage_table.py --overflow $(LOGS)/5_1_grt.log || \
+	{ mv $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt-overflow.odb; exit 1; }
+$(eval $(call flow_stage,5_1_grt,4_cts,4_cts,$(ROUTE_HOOKS) flow/grt_prepare.tcl flow/grt_report.tcl flow/stage_table.py,do-5_1_grt,$(GRT_CHECK)))
+# So does any violation that detailed routing leaves
+DRT_CHECK := violations=$$$$(grep -c '^violation type:' $(REPORTS)/5_route_drc.rpt); \
+	[ $$$$? -le 1 ] && echo "route: detailed routing left $$$$violations violations" && [ "$$$$violations" = 0 ] || \
+	{ mv $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route-violations.odb; exit 1; }
+$(eval $(call flow_stage,5_2_route,5_1_grt,5_1_grt,$(ROUTE_HOOKS) flow/route_report.tcl,do-5_2_route,$(DRT_CHECK)))
+$(eval $(call flow_stage,5_route,5_2_route,5_1_grt,$(ROUTE_HOOKS) flow/fill_connect.tcl,do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call flow_stage,6_final,5_route,5_route,$(ROUTE_HOOKS) flow/final_report.tcl,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
+
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+final: eco $(REPORTS)/7_eco_layout.png stages
 
 # Placed timing at SS, the DEF, pictures and the floorplan check
 report: $(RESULTS)/3_place.def
@@ -113,11 +140,70 @@ $(SIGNATURES)/picture: FORCE | $(RESULTS)/3_place.def
 
 $(REPORTS)/3_place_layout.png: $(SIGNATURES)/picture
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(CURDIR)/$(PLATFORM_DIR) DEF_FILE=$(CURDIR)/$(RESULTS)/3_place.def \
-	IMAGE_DIR=$(CURDIR)/$(REPORTS) openroad -no_splash -exit flow/picture.tcl
+	IMAGE_DIR=$(CURDIR)/$(REPORTS) IMAGE_STAGE=3_place openroad -no_splash -exit flow/picture.tcl
 
-check: $(RESULTS)/3_place.def
-	$(PYTHON) flow/check_floorplan.py --def $(RESULTS)/3_place.def --plan $(PLAN_DIR)/floorplan_plan.tcl \
+# GDS from a DEF of the results: the cells' layouts merged in, pin metal on the drawing
+# layers, and nothing above M7. The KLayout technology finds the LEFs from the results.
+OBJECTS := $(BUILD)/orfs/objects/asap7/bolan_sched/base
+stream = $(ORFS) do-klayout_tech do-klayout && \
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=bolan_sched -rd in_def=$(RESULTS)/$(1).def \
+		-rd in_files="$(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" -rd seal_file= -rd layer_map= \
+		-rd tech_file=$(OBJECTS)/klayout.lyt -rd out_file=$(RESULTS)/$(1)_merged.gds \
+		-r $(FLOW_HOME)/util/def2stream.py && \
+	$(PYTHON) flow/gds_pins.py --gds $(RESULTS)/$(1)_merged.gds --def $(RESULTS)/$(1).def \
+		--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --out $(RESULTS)/$(1)_checked.gds && \
+	$(PYTHON) flow/check_layers.py $(RESULTS)/$(1)_checked.gds && \
+	mv $(RESULTS)/$(1)_checked.gds $(RESULTS)/$(1).gds
+
+gds: $(RESULTS)/6_final.gds
+
+$(SIGNATURES)/gds: FORCE | $(RESULTS)/6_final.odb
+	$(call signature,$(RESULTS)/6_final.def flow/gds_pins.py flow/check_layers.py $(PLATFORM_DIR)/KLayout/asap7.lyt,)
+
+$(RESULTS)/6_final.gds: $(SIGNATURES)/gds
+	$(call stream,6_final)
+
+# Timing ECO on the routed database, on its extracted parasitics. Its files are the ones
+# that sign-off reads; where nothing is left to fix they are copies of the final ones.
+eco: $(RESULTS)/7_eco.gds
+
+ECO_INPUTS := $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(ROUTE_HOOKS) flow/eco.tcl tools/tools.mk
+$(SIGNATURES)/7_eco: FORCE | $(RESULTS)/6_final.gds
+	$(call signature,$(ECO_INPUTS),)
+
+$(RESULTS)/7_eco.gds: $(SIGNATURES)/7_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	if [ -f $(RESULTS)/7_eco.def ]; then $(call stream,7_eco); \
+	else for kind in odb def v spef gds; do cp $(RESULTS)/6_final.$$kind $(RESULTS)/7_eco.$$kind; done; fi
+
+# Picture of the layout that sign-off reads, from its DEF
+$(SIGNATURES)/route_picture: FORCE | $(RESULTS)/7_eco.gds
+	$(call signature,$(RESULTS)/7_eco.def flow/picture.tcl,)
+
+$(REPORTS)/7_eco_layout.png: $(SIGNATURES)/route_picture
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(CURDIR)/$(PLATFORM_DIR) DEF_FILE=$(CURDIR)/$(RESULTS)/7_eco.def \
+	IMAGE_DIR=$(CURDIR)/$(REPORTS) IMAGE_STAGE=7_eco openroad -no_splash -exit flow/picture.tcl
+
+# Figures of every stage in one table
+stages: | $(RESULTS)/7_eco.gds $(RESULTS)/3_place.def
+	$(PYTHON) flow/stage_table.py --reports $(REPORTS) --logs $(LOGS) --out $(REPORTS)/stages.rpt
+
+# Floorplan, scan and grid targets of a DEF: the placed one unless another is named
+CHECK_DEF ?= $(RESULTS)/3_place.def
+CHECK_STAGE ?= placed
+check: $(CHECK_DEF)
+	$(PYTHON) flow/check_floorplan.py --def $(CHECK_DEF) --stage $(CHECK_STAGE) --plan $(PLAN_DIR)/floorplan_plan.tcl \
 		--config flow/config.mk --platform $(PLATFORM_DIR)
+
+# No shape above M7 in the GDS that sign-off reads
+.PHONY: layers
+layers: $(RESULTS)/7_eco.gds
+	$(PYTHON) flow/check_layers.py $(RESULTS)/7_eco.gds
+
+# The level to GDS, the whole sign-off run and the project's own checks
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh
 
 clean:
 	rm -rf $(BUILD)
@@ -151,6 +237,11 @@ equiv: $(NETLIST)
 startup:
 	STARTUP_BUILD=$(VERIF)/startup STARTUP_THREADS=$(VERIF_THREADS) STARTUP_RTL_DIR='$(STARTUP_RTL_DIR)' \
 		tools/startup.sh
+
+# Update to condition-bit bound of the RTL
+.PHONY: bound
+bound:
+	BOUND_BUILD=$(VERIF)/bound BOUND_THREADS=$(VERIF_THREADS) tools/condition_bound.sh
 
 scan: $(NETLIST)
 	tools/scan.sh --netlist $(NETLIST) --report $(SCAN_REPORT) --build $(VERIF)/scan --threads $(VERIF_THREADS)

@@ -33,12 +33,21 @@ export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+# The rows are already cut around the memories. The platform's 10 um halo made soft
+# blockages of up to 4.9 um round each memory, 8,500 um2 of the ingress band, and the
+# placer then packed the rest of the die to 86%, which global routing could not clear.
+export MACRO_PLACE_HALO = 0 0
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/taps.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/supply_pins.tcl
 
 # Placement
 export PLACE_DENSITY = 0.72
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/place_weights.tcl
+# Swell cells where routes would fill more than 80% of the tracks, not 100%: without it
+# 15% of the die asked for more than detailed routing fills with ease, with it 3%, at
+# no cost in placed slack.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export SCAN_NO_CHAIN_END = *.stage1*
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
@@ -47,3 +56,6 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree, routing and finishing
+include $(PROJECT_DIR)/flow/route.mk
