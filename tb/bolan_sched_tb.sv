@@ -8,7 +8,7 @@ module bolan_sched_tb;
   localparam int SLOT = 16;
   localparam int ACTIVE_OFFSET = 76;
   localparam int MAX_OPS = 512;
-  localparam int MAX_PAIR_CHECKS = 64;
+  localparam int MAX_PAIR_CHECKS = 128;
   localparam int MAX_MASK_EVENTS = 256;
   localparam int MAX_REPORTS = 5;
 

@@ -761,6 +761,40 @@ def run_saturation(run):
     check(all(run.model.counts(i, 16 + i) == (0, 0) for i in range(4)), "saturation: small pairs not empty")
 
 
+def lead_probes(run, rows, diagonal=27, period=6):
+    # Pair (i, l) on diagonal d, accepted in cycle 1 of slot K, shows from cycle 7 and is
+    # missing from the diagonal sums of slot K. Pair (i, e) on d+1, accepted a slot
+    # earlier, therefore leads pass K+1 and takes the row in the grant of slot K+2.
+    pulses = {}
+    plan = []
+    first = run.slot() + 1
+    for k, i in enumerate(rows):
+        s = first + period * k
+        late = (i + diagonal) % PORTS
+        early = (late + 1) % PORTS
+        run.offer(i, early, 1, 8, not_before=s * SLOT + 13)
+        run.offer(i, late, 1, 8, not_before=(s + 1) * SLOT + 1)
+
+        # keep both outputs out of the issue of slot K, where the fill would take one
+        for n in range((s + 1) * SLOT, (s + 1) * SLOT + 11):
+            pulses[n] = (1 << late) | (1 << early)
+
+        # expect (i, e) in cycle 12 of slot K+2 and no grant of (i, l) until then
+        grant = run.epoch + (s + 3) * SLOT + 12
+        run.emit(REC_PAIR_MIN, "%d %d %d %d" % (grant + 1, i, early, 1), grant)
+        run.emit(REC_PAIR_NEVER, "%d %d %d" % (grant + 1, i, late), run.epoch + (s + 1) * SLOT)
+        plan.append((i, early, grant))
+
+    def bp_probe(run, n):
+        return pulses.get(n, 0)
+    run.bp_fn = bp_probe
+    run.advance_to((first + period * len(plan)) * SLOT)
+    run.bp_fn = None
+    for i, early, grant in plan:
+        issued = [g[1:] for g in run.grants if g[0] == grant]
+        check(issued == [(i, early)], "lead probe on input %d: slot issued %s" % (i, issued))
+
+
 def run_small_queues(run):
     run.open_ports()
     rng = run.rng
@@ -774,6 +808,9 @@ def run_small_queues(run):
     run.advance_to(74 * SLOT)
     isolated = len(run.grants)
     check(isolated == 60, "small_queues: isolated updates granted %d times" % isolated)
+
+    # an update of cycle 1 stays out of its slot's diagonal sums, on every input
+    lead_probes(run, range(PORTS))
 
     def feed(run, n):
         for i in range(PORTS):
@@ -793,7 +830,7 @@ def run_small_queues(run):
                         run.offer(i, j, 0, 0)
     run.feed_fn = feed
     run.bp_fn = random_bp(0.001, 6)
-    run.advance_to(190 * SLOT)
+    run.advance_to((run.slot() + 116) * SLOT)
     run.read(ADDR_ISSUE_EDGES)
     run.read(ADDR_FILL_EDGES)
     run.finish_access(run.ops[-1])
