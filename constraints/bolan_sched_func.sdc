@@ -62,14 +62,13 @@ set_input_delay {*}$sched_outside -max 300 [get_ports {scan_in[*]}]
 set_input_delay {*}$sched_outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$sched_outside -max 300 [get_ports {scan_out[*]}]
 set_output_delay {*}$sched_outside -min 0 [get_ports {scan_out[*]}]
-# One chain ends in the cfg_clk domain. Its scan output carries nothing in functional
-# use and is timed in the shift mode, where both clocks are one.
-set_false_path -from [get_clocks cfg_clk] -to [get_ports {scan_out[*]}]
-# With scan_en open in the layout flow, the lockup latch into the cfg_clk part of that
-# chain shows as a crossing onto scan inputs. Shift mode times it.
-set cfg_scan_inputs [get_pins -quiet {u_csr_port.*/SI u_cfg_reset.*/SI}]
-if {[info exists ::env(FLOW_SCAN_EN_FREE)] && [llength $cfg_scan_inputs]} {
-    set_false_path -from [get_clocks sched_clk] -to $cfg_scan_inputs
+# One scan chain passes into the cfg_clk flops and back through a lockup latch each way.
+# With scan_en at 0 these paths carry nothing, so they are bounded like the register
+# port's crossings below; the shift mode times them with both clocks as one.
+set scan_lockups [get_cells -quiet {scan_lockup_*}]
+if {[llength $scan_lockups]} {
+    set_max_delay 909 -ignore_clock_latency -from $scan_lockups
+    set_false_path -hold -from $scan_lockups
 }
 
 # Resets

@@ -111,8 +111,10 @@ for {set k 0} {$k < $chains} {incr k} {
     set up [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
     set down [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
     set order [concat $up $down]
+    # The cfg_clk flops go in ahead of the chain's last sched_clk flop, so that the scan
+    # output belongs to the clock that times it in the functional mode
     if {$k == $cfg_chain} {
-        lappend order {*}[lsort -integer -decreasing -index 2 $cfg]
+        set order [concat [lrange $order 0 end-1] [lsort -integer -decreasing -index 2 $cfg] [lrange $order end end]]
     }
     lappend orders $order
 }

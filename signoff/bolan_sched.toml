@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/flow/synth/bolan_sched.v"
-def = "build/flow/orfs/results/asap7/bolan_sched/base/6_final.def"
-gds = "build/flow/orfs/results/asap7/bolan_sched/base/6_final.gds"
+def = "build/flow/orfs/results/asap7/bolan_sched/base/7_eco.def"
+gds = "build/flow/orfs/results/asap7/bolan_sched/base/7_eco.gds"
 
 # Kit trimmed to M7 at build time
 [platform]
@@ -64,7 +64,7 @@ reason = "both resets are asynchronous at the pin and pass a two-flop synchroniz
 [[allow]]
 what = "latch"
 names = ["*lockup*"]
-reason = "one lockup latch where the scan chain passes from the sched_clk tree to the cfg_clk tree"
+reason = "two lockup latches where one scan chain passes from the sched_clk tree into the cfg_clk tree and back"
 
 # Register port
 [[crossing]]
