@@ -30,6 +30,20 @@ step() {
     fi
 }
 
+# Wait for a step that ran in the background, count it
+collect() {
+    local name=$1 job=$2 started=$3
+    if wait "$job"; then
+        passed=$((passed + 1))
+        echo "ci: $name: passed in $((SECONDS - started)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name: FAILED in $((SECONDS - started)) s, last lines of $OUT/$name.log:"
+        tail -n 25 "$OUT/$name.log" | sed 's/^/    /'
+    fi
+}
+
 # Judge a sign-off run by its exit code and its verdict line
 signoff_step() {
     local log=$1
@@ -52,38 +66,48 @@ step tools bash -c 'for tool in signoff verilator openroad python3 make; do comm
 # Function checks on the RTL run beside the flow, on 4 of the 15 cores
 echo "ci: function: started beside the flow"
 function_started=$SECONDS
-signoff_step "$OUT/function.signoff.log" --only lock,design,bench,mutants -j 4 \
+signoff_step "$OUT/function.signoff.log" --only lock,design,bench,coverage,mutants -j 4 \
     --out build/signoff/ci_function > "$OUT/function.log" 2>&1 &
 function_job=$!
 
-# Flow at full size, as far as it goes, on 8 cores
-step flow make place report
+# Flow at full size through placement, on 8 cores
+step place make place report
 
-# Constraints and taps on the placed design
-step early signoff_step "$OUT/early.signoff.log" --early "$RESULTS/3_place.def" -j 4 --out build/signoff/ci_early
+# Constraints and taps on the placed design, beside the rest of the flow
+echo "ci: early: started beside the flow"
+early_started=$SECONDS
+signoff_step "$OUT/early.signoff.log" --early "$RESULTS/3_place.def" -j 4 \
+    --out build/signoff/ci_early > "$OUT/early.log" 2>&1 &
+early_job=$!
 
-# Floorplan and scan targets of the placed design
+# Clock tree, routing with no overflow and no router violation, GDS and the timing ECO
+step route make final
+
+# Placement, macros, supplies, routing, constraints and slack of the routed design; a
+# failure passes only where signoff/pending lists it
+step layout signoff_step "$OUT/layout.signoff.log" \
+    --only placement,macros,grid,routing,constrained,exceptions,slack -j 4 --out build/signoff/ci_layout
+
+# Floorplan, scan and grid targets of the placed and the routed design, and the layers of the GDS
 step floorplan make check
+step targets make check CHECK_DEF="$RESULTS/7_eco.def" CHECK_STAGE=final
+step layers make layers
 
-# Equivalence of the last netlist of the flow with the RTL
-step equivalence make equiv
+# Equivalence of the routed netlist with the RTL
+step equivalence make equiv VERIF_ODB="$RESULTS/7_eco.odb"
 
-# Scan shift through every chain of the last netlist
-step scan make scan
+# Scan shift through every chain of the routed netlist
+step scan make scan VERIF_ODB="$RESULTS/7_eco.odb"
 
-# Four-state start-up through each reset
+# Four-state start-up through each reset, and the update to condition-bit bound
 step startup make startup
+step bound make bound
+
+# Collect the early sign-off
+collect early $early_job $early_started
 
 # Collect the function checks
-if wait $function_job; then
-    passed=$((passed + 1))
-    echo "ci: function: passed in $((SECONDS - function_started)) s"
-else
-    failed=$((failed + 1))
-    failures+=(function)
-    echo "ci: function: FAILED in $((SECONDS - function_started)) s, last lines of $OUT/function.log:"
-    tail -n 25 "$OUT/function.log" | sed 's/^/    /'
-fi
+collect function $function_job $function_started
 
 echo "ci: logs in $OUT"
 if [ $failed -ne 0 ]; then
