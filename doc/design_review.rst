@@ -90,7 +90,8 @@ Findings on the plan
      - S
      - Each macro's clock is gated to its access cycles; straps over the
        ingress band sized for the macros.
-     - Sign-off power and IR on the workload run (pending).
+     - Sign-off power and IR on the workload run (run *First full pass*):
+       power passes; IR drop 6.4% per rail against 3%, listed as open.
    * - M1
      - Diagonal sums read a snapshot that changed under them.
      - M
@@ -179,10 +180,10 @@ Second set of cases
      - S
      - M7 straps run to the north and south core edges; sign-off's IR sources
        are placed at those ends only, and the straps are sized from that.
-     - Placed IR estimate fed at the strap ends only: 32.8% at SS (run
-       *First placements at N_ARRAYS = 4*), against 3%; listed as open.
-       The block's supply pins are the strap ends alone, so sign-off's IR
-       check feeds the same points (pending a routed database).
+     - Sign-off IR check on the routed layout, fed over the 152 strap-end
+       pin shapes on M7 alone: 6.4% per rail at the workload's activity (run
+       *First full pass*), against 3%; listed as open. The placement estimate
+       at the default activity had read 32.8% at SS.
    * - C3
      - After a ``sched_clk`` reset, write A waits; a ``cfg_clk`` reset
        withdraws it; write B follows at once and is acknowledged by A's late

@@ -480,12 +480,15 @@ handshake holds the data stable for at least two destination cycles.
 Floorplan
 ---------
 
-The outline follows from the synthesized area. With every flop counted as its
-scan flop, the 99,269 cells take 16,803 um2 and the 32 SRAMs 32 x 6.08 x 11.2
-= 2,179 um2 (run *Placement at N_ARRAYS = 1*). At 66% utilization the core is
-(16,803 + 2,179) / 0.66 = 28,761 um2, which the floorplan script lays out as
-168.53 um wide and 170.64 um high (aspect 1.012, rows of 0.27 um). The data
-flow runs from west to east.
+The outline follows from the synthesized area of the frozen RTL (see RTL
+freeze below). With every flop counted as its scan flop, the 99,262 cells take
+16,806.0 um2 and the 32 SRAMs 32 x 6.08 x 11.2 = 2,179.1 um2 (floorplan report
+of the full-size flow at the freeze, run *First full pass*). At 66%
+utilization the core is (16,806.0 + 2,179.1) / 0.66 = 28,765.3 um2, which the
+floorplan script lays out as 168.588 um wide and 170.640 um high in rows of
+0.27 um (aspect 1.012). A margin of 2.16 um on each side for the pins and the
+strap ends gives a die of 172.908 x 174.960 um, 30,252 um2. The data flow runs
+from west to east.
 
 =========================  =============================================================
 Region                     Content and size
@@ -518,21 +521,27 @@ Power grid
 
 The grid uses M1 and M2 rails, M5 vertical straps of 0.12 um at a 5.4 um pitch
 that also cross each SRAM's M4 supply stripes, M6 horizontal straps of
-0.288 um and M7 vertical straps of 0.544 um, both at a 4.48 um pitch. A VDD
-and VSS pair of M7 straps with its spacing blocks 21 of the 70 M7 tracks in a
-pitch, 29.8%; the M6 pair takes 18.4% of M6. Both are within the 30% limit.
+0.288 um at a 4.48 um pitch and M7 vertical straps of 0.544 um at a 4.544 um
+pitch (71 tracks). A VDD and VSS pair of M7 straps with its spacing blocks 21
+M7 tracks, so the 37 pairs across the core take 777 of 2,634 tracks, 29.5%.
+At a 4.48 um pitch a 38th pair fitted and took 30.3%. The M6 straps take
+18.4% of M6. Both are within the 30% limit, as the floorplan check measures
+on the routed layout.
 
 The M7 straps are the block's supply pins and run to the north and south core
 edges, because the chip has no M8 over the block and reaches them only there.
 The static drop is therefore judged with the supply fed at the strap ends
 alone. Current then travels up to half the block height (85 um) along M7,
 and a strap fed from both ends with an even load drops I R / 8 at its middle.
-With the power estimated at placement from the flow's default activity
-(about 280 mW at SS, run *First placements at N_ARRAYS = 4*), the drop is
-about 33% on each rail, ten times the 3% allowed. That estimate is not the
-sign-off figure, which uses the workload's activity at the typical corner,
-but no grid within the track limit closes a gap of that size; the limit needs
-either more feed points from the chip or a lower power budget.
+Sign-off's static analysis of the first routed layout, at the workload's
+activity at the typical corner (55 mW on VDD), gives a worst drop of 6.4% on
+each rail, against the 3% allowed (run *First full pass*). The drop grows
+with the distance from the north and south edges and is largest in the
+ingress band, where the SRAMs draw most current: about 40 mV at mid-height in
+the west against 14 mV in the east. Even spread evenly over the width, the
+mid-height drop would be about 3.7%, so no share of the M6 straps closes the
+gap while M7 stays within its 30% of the tracks. The limit needs more feed
+points from the chip or a lower power budget; it stays open.
 
 Clocking and test
 -----------------
@@ -546,7 +555,21 @@ the array result registers, the ingress pipeline stages and the register file.
 Every flop becomes a scan flop in 16 chains whose lengths differ by at most
 one. The flow swaps the flops after the floorplan and stitches the chains by
 location after the first global placement. The ASAP7 scan flop has only an
-inverted output, so chains invert. A lockup latch stands where a chain passes
-from one clock's tree to the other, and no chain ends on a synchronizer's
-first stage. ``scan_en`` opens every clock gate. ``test_mode`` bypasses both
-reset synchronizers. The SRAMs are not in the chains.
+inverted output, so chains invert. The ``cfg_clk`` flops sit in one chain,
+entered and left through a lockup latch each, so that every chain ends on a
+``sched_clk`` flop, and no chain ends on a synchronizer's first stage.
+``scan_en`` opens every clock gate. ``test_mode`` bypasses both reset
+synchronizers. The SRAMs are not in the chains.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 5bab2b9. The first full pass through routing and
+sign-off (run *First full pass*) called for no change to it: setup and hold
+closed in the flow, and the two sign-off misses that concerned the design, a
+scan output in the ``cfg_clk`` domain and the lockup latch's path in the
+functional mode, were settled in the scan stitching and the constraints. The
+outline above is derived from that RTL. From now on an RTL change needs a
+reason from a report, a review or a failing test, and the outline is a goal of
+the sign-off configuration.
+
