@@ -107,8 +107,8 @@ SHIFT_SDC := constraints/bolan_sched_shift.sdc
 ROUTE_HOOKS := flow/route.mk flow/stage_report.tcl flow/modes.tcl $(SDC) $(SHIFT_SDC)
 CTS_HOOKS := $(ROUTE_HOOKS) tools/tools.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/grt_prepare.tcl
 $(eval $(call flow_stage,4_cts,3_place,3_place,$(CTS_HOOKS),do-4_1_cts do-4_cts))
-# Overflow left by global routing stops the flow; the database is set aside for a look
-GRT_CHECK := $(PYTHON) flow/stage_table.py --overflow $(LOGS)/5_1_grt.log || \
+# Overflow beyond a few single-track edges stops the flow; the database is set aside for a look
+GRT_CHECK := $(PYTHON) flow/stage_table.py --overflow $(LOGS)/5_1_grt.log --congestion $(REPORTS)/congestion.rpt || \
 	{ mv $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt-overflow.odb; exit 1; }
 $(eval $(call flow_stage,5_1_grt,4_cts,4_cts,$(ROUTE_HOOKS) flow/grt_prepare.tcl flow/grt_report.tcl flow/stage_table.py,do-5_1_grt,$(GRT_CHECK)))
 # So does any violation that detailed routing leaves

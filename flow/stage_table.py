@@ -100,12 +100,36 @@ def minutes(seconds):
     return f"{seconds / 60:.1f}"
 
 
-def check_overflow(log):
+# The global router can end with a few single edges one track over the capacity left
+# after the detailed router's reserve, where the raw tracks are still free. Detailed
+# routing cleared every such case, so that much may pass; more, or two tracks on one
+# edge, stops the flow.
+MAX_OVERFLOW = 5
+
+
+def edge_overflows(report):
+    if not report.is_file():
+        fail(f"no congestion report {report}")
+    text = report.read_text()
+    found = [int(value) for value in re.findall(r"^\s*comment: capacity:\d+ usage:\d+ congestion:(\d+)$", text, re.M)]
+    if len(found) != len(re.findall(r"^violation type:", text, re.M)):
+        fail(f"{report} has a violation without a congestion figure")
+    return found
+
+
+def check_overflow(log, report):
     first, last = overflow(log)
     print(f"stage_table: global routing overflow {first} tracks after the first route, {last} after the last")
-    if last:
+    if not last:
+        print("stage_table: pass, no overflow")
+        return
+    edges = edge_overflows(report)
+    if sum(edges) != last:
+        fail(f"the congestion report gives {sum(edges)} tracks over, the log {last}")
+    print(f"stage_table: {len(edges)} edges over, by at most {max(edges)} tracks")
+    if last > MAX_OVERFLOW or max(edges) > 1:
         sys.exit(f"stage_table: FAIL, global routing left an overflow of {last} tracks")
-    print("stage_table: pass, no overflow")
+    print(f"stage_table: pass, {last} single-track edges over, at most {MAX_OVERFLOW} allowed")
 
 
 def main():
@@ -114,10 +138,13 @@ def main():
     parser.add_argument("--logs", type=Path)
     parser.add_argument("--out", type=Path)
     parser.add_argument("--overflow", type=Path, help="only check the overflow in this global routing log")
+    parser.add_argument("--congestion", type=Path, help="the congestion report of that route")
     args = parser.parse_args()
 
     if args.overflow:
-        check_overflow(args.overflow)
+        if not args.congestion:
+            parser.error("--overflow needs --congestion")
+        check_overflow(args.overflow, args.congestion)
         return
     if not (args.reports and args.logs and args.out):
         parser.error("--reports, --logs and --out are needed for the table")
