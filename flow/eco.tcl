@@ -19,13 +19,17 @@ foreach scene [sta::scenes] {
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use {HB*xp67_ASAP7_75t_*}
 
-# Leave a clean database alone; the Makefile then copies the final files
+# Leave a clean database alone; the Makefile then copies the final files. Hold counts
+# as clean only with the flow's margin in hand: sign-off read a memory input 2 ps
+# under zero where this estimate read 0.5 ps over.
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
+set hold_margin $::env(HOLD_SLACK_MARGIN)
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
     + [sta::max_fanout_violation_count]}]
-puts [format "eco: worst setup slack %.1f ps, worst hold slack %.1f ps, %d limit violations" $setup $hold $limits]
-if {$setup >= 0 && $hold >= 0 && $limits == 0} {
+puts [format "eco: worst setup slack %.1f ps, worst hold slack %.1f ps (margin %s ps), %d limit violations" \
+    $setup $hold $hold_margin $limits]
+if {$setup >= 0 && $hold >= $hold_margin && $limits == 0} {
     ::stage_report 7_eco
     puts "eco: nothing to fix, 6_final stands"
     puts "eco: done in [expr {[clock seconds] - $started}] s"
@@ -49,13 +53,13 @@ set repair {}
 if {$setup < 0} {
     lappend repair -setup
 }
-if {$hold < 0} {
+if {$hold < $hold_margin} {
     lappend repair -hold
 }
 if {[llength $repair] == 2} {
     set repair {}
 }
-if {$setup < 0 || $hold < 0} {
+if {$setup < 0 || $hold < $hold_margin} {
     repair_timing_helper {*}$repair {*}[env_var_or_empty ECO_REPAIR_ARGS]
 }
 
