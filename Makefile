@@ -184,6 +184,13 @@ $(REPORTS)/7_eco_layout.png: $(SIGNATURES)/route_picture
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(CURDIR)/$(PLATFORM_DIR) DEF_FILE=$(CURDIR)/$(RESULTS)/7_eco.def \
 	IMAGE_DIR=$(CURDIR)/$(REPORTS) IMAGE_STAGE=7_eco openroad -no_splash -exit flow/picture.tcl
 
+# Small pictures of the placed and the routed block for the README, made from the
+# flow's own pictures
+.PHONY: images
+images: $(REPORTS)/3_place_layout.png $(REPORTS)/7_eco_layout.png
+	convert $(REPORTS)/3_place_layout.png -resize 480x480 -colors 64 doc/images/placed_layout.png
+	convert $(REPORTS)/7_eco_layout.png -resize 480x480 -colors 64 doc/images/routed_layout.png
+
 # Figures of every stage in one table
 stages: | $(RESULTS)/7_eco.gds $(RESULTS)/3_place.def
 	$(PYTHON) flow/stage_table.py --reports $(REPORTS) --logs $(LOGS) --out $(REPORTS)/stages.rpt

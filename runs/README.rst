@@ -63,3 +63,21 @@ did not produce the figure. Each run has a record beside this file.
      - as :doc:`placement_n1`
      - -
      - 118,273 / 17,986
+   * - :doc:`first_full_pass`
+     - 5bab2b9
+     - GDS, ECO, whole sign-off
+     - +4.2
+     - 0.0
+     - +6.0 (flow), -4.2 before the ECO
+     - 3 tracks, then 0
+     - 0
+     - 118,759 / 18,474
+   * - :doc:`ci_routed`
+     - 5bab2b9
+     - GDS, ECO (CI)
+     - +9.5
+     - 0.0
+     - +5.9 (flow)
+     - 1 track
+     - 0
+     - 120,519 / 18,501

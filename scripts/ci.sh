@@ -83,10 +83,12 @@ early_job=$!
 # Clock tree, routing with no overflow and no router violation, GDS and the timing ECO
 step route make final
 
-# Placement, macros, supplies, routing, constraints and slack of the routed design; a
-# failure passes only where signoff/pending lists it
+# Placement, macros, supplies, routing and slack of the routed design; a failure passes
+# only where signoff/pending lists it. Unconstrained ends and exceptions that match
+# nothing are judged by the early check: on the routed design, with parasitics, those
+# two checks took another 37 minutes.
 step layout signoff_step "$OUT/layout.signoff.log" \
-    --only placement,macros,grid,routing,constrained,exceptions,slack -j 4 --out build/signoff/ci_layout
+    --only placement,macros,grid,routing,slack -j 4 --out build/signoff/ci_layout
 
 # Floorplan, scan and grid targets of the placed and the routed design, and the layers of the GDS
 step floorplan make check
