@@ -73,9 +73,10 @@ The block's supply pins are its vertical M7 straps. The chip has no M8 or M9
 over the block, so the top level connects to the straps only where they meet
 the north and south edges of the block. The static IR drop of the block is
 held to its share of the 3% allowed per rail with the supply fed at those ends
-only; the chip's own drop to the block edge comes on top. The SRAM power is an
-estimate (0.6 mW per macro over its Liberty figure) until a characterized
-view exists.
+only; the chip's own drop to the block edge comes on top. The routed block does
+not meet that yet: sign-off reads 6.4% on each rail (specification, section
+Power grid). The SRAM power is an estimate (0.6 mW per macro over its Liberty
+figure) until a characterized view exists.
 
 Pins and layers
 ---------------
