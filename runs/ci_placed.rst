@@ -8,19 +8,19 @@ folder, 15 cores and the shared lock beside the clone. It ended
 Steps
 -----
 
-=============  ======  ==================================================
-Step           Time    Result
-=============  ======  ==================================================
-function       1,169 s lock, design, bench and mutants pass (beside the
-                       flow, on 4 cores)
-flow           402 s   synthesis to detailed placement; WNS +22.8 ps at SS
-early          676 s   early sign-off on the placed DEF passes
-floorplan      16 s    every floorplan and scan item passes
-equivalence    63 s    RTL to synthesis netlist, and synthesis netlist to
-                       the placed netlist: both equivalent
-scan           10 s    256 bits through each of the 16 chains
-startup        2 s     no unknown control output after each reset
-=============  ======  ==================================================
+=============  ========  ==================================================
+Step           Time      Result
+=============  ========  ==================================================
+function       1,169 s   lock, design, bench and mutants pass (beside the
+                         flow, on 4 cores)
+flow           402 s     synthesis to detailed placement; WNS +22.8 ps at SS
+early          676 s     early sign-off on the placed DEF passes
+floorplan      16 s      every floorplan and scan item passes
+equivalence    63 s      RTL to synthesis netlist, and synthesis netlist to
+                         the placed netlist: both equivalent
+scan           10 s      256 bits through each of the 16 chains
+startup        2 s       no unknown control output after each reset
+=============  ========  ==================================================
 
 Sign-off excerpts
 -----------------

@@ -14,29 +14,35 @@ are that build's; the whole sign-off run of the README was made on it too.
 Steps
 -----
 
-===========  ======  ====================================================
-Step         Time    Result
-===========  ======  ====================================================
-place        270 s   synthesis to detailed placement (first run; 4 s in
-                     the second, whose stages were current)
-route        601 s   clock tree to the ECO's GDS; 1 track of overflow
-                     passed, 0 router violations, ECO of 32 cells
-layout       3,784 s placement, macros, grid, routing, slack,
-                     constrained and exceptions all pass
-floorplan    10 s    placed DEF: every item passes
-targets      26 s    routed DEF: every item passes
-layers       19 s    GDS: nothing on M8, M9, V7 or V8
-equivalence  58 s    RTL to synthesis, synthesis to the routed netlist:
-                     both equivalent
-scan         14 s    256 bits through each of the 16 chains
-startup      2 s     no unknown control output after each reset
-bound        1 s     update to condition bits: 22 cycles
-early        656 s   placed DEF: constrained, exceptions and sdc pass
-function     926 s   lock, design, bench, coverage and mutants pass
-===========  ======  ====================================================
+===========  ========  ====================================================
+Step         Time      Result
+===========  ========  ====================================================
+place        270 s     synthesis to detailed placement (first run; 4 s in
+                       the second, whose stages were current)
+route        601 s     clock tree to the ECO's GDS; 1 track of overflow
+                       passed, 0 router violations, ECO of 32 cells
+layout       3,784 s   placement, macros, grid, routing, slack,
+                       constrained and exceptions all pass
+floorplan    10 s      placed DEF: every item passes
+targets      26 s      routed DEF: every item passes
+layers       19 s      GDS: nothing on M8, M9, V7 or V8
+equivalence  58 s      RTL to synthesis, synthesis to the routed netlist:
+                       both equivalent
+scan         14 s      256 bits through each of the 16 chains
+startup      2 s       no unknown control output after each reset
+bound        1 s       update to condition bits: 22 cycles
+early        656 s     placed DEF: constrained, exceptions and sdc pass
+function     926 s     lock, design, bench, coverage and mutants pass
+===========  ========  ====================================================
 
 Times are those of the first run where its result stands; early and function
-ran beside the flow. The second run ended ``13 passed, 0 failed`` after
+ran beside the flow.
+
+A last dry run on a clean clone of commit ae53c9a, with the layout step
+reduced as described below, ended ``13 passed, 0 failed`` in 46.6 minutes:
+place 249 s, route 844 s, layout 1,524 s, the rest under 70 s each. Its stage
+table equals the one below figure for figure, so the flow repeats exactly at
+its pinned thread counts. The second run ended ``13 passed, 0 failed`` after
 75 minutes. Of the layout step, the slack check was done after 26 minutes;
 the checks of unconstrained ends and exceptions took another 37 on the
 routed design with parasitics. CI now leaves those two to the early check on
