@@ -96,3 +96,13 @@ Targets of the routed DEF (``make check``, stage final), in part::
 The function checks kept the two mutant survivors that the bench README
 argues equivalent (2 and 105); coverage was 99.70% of lines and 98.69% of
 branches in the first full pass and passed again here.
+
+Layer check
+-----------
+
+``flow/check_layers.py`` passed on the ECO's GDS (0 shapes on M8, M9, V7 and
+V8, the GDS layers 80, 90, 75 and 85 of the kit's layer map). On a bad input,
+a small GDS with one box on M7 and one on M8 (layer 80), it failed::
+
+    check_layers: FAIL M8: 1 shapes
+    check_layers: FAIL, 1 shapes above M7
