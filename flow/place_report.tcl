@@ -2,6 +2,10 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
+
+# Read the constraints again: the chains were stitched after they were first read, and
+# the bound on the lockup latches' crossings only finds the latches now
+read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 set reports $::env(REPORTS_DIR)
 

@@ -65,7 +65,9 @@ The placed figure of -254.5 ps is one path, from the scan lockup latch into
 the ``cfg_clk`` flops. At placement the constraints were read before the
 chains were stitched, so the bound on that crossing did not exist yet; the
 next path has +46.2 ps. From the clock tree on the constraints are read again
-and the crossing meets its bound.
+and the crossing meets its bound. The placed report now reads them again too
+(commit after this record's runs): on the same database it gives setup WNS
++46.2 ps and TNS 0.
 
 Sign-off excerpts
 -----------------
