@@ -540,7 +540,9 @@ with the distance from the north and south edges and is largest in the
 ingress band, where the SRAMs draw most current: about 40 mV at mid-height in
 the west against 14 mV in the east. Even spread evenly over the width, the
 mid-height drop would be about 3.7%, so no share of the M6 straps closes the
-gap while M7 stays within its 30% of the tracks. The limit needs more feed
+gap while M7 stays within its 30% of the tracks. M5 straps of 0.408 um took
+the drop to 4.9% in a trial build, at 15 tracks of global routing overflow
+(run *Wider M5 straps against the IR drop*). The limit needs more feed
 points from the chip or a lower power budget; it stays open.
 
 Clocking and test

@@ -81,3 +81,12 @@ did not produce the figure. Each run has a record beside this file.
      - 1 track
      - 0
      - 120,519 / 18,501
+   * - :doc:`ir_m5_straps` (trial, M5 straps 0.408 um)
+     - 5bab2b9
+     - GDS, ECO, power and IR only
+     - +5.7
+     - 0.0
+     - +6.1 (flow)
+     - 15 tracks
+     - 0
+     - 120,297 / 18,489
