@@ -42,7 +42,9 @@ A last dry run on a clean clone of commit ae53c9a, with the layout step
 reduced as described below, ended ``13 passed, 0 failed`` in 46.6 minutes:
 place 249 s, route 844 s, layout 1,524 s, the rest under 70 s each. Its stage
 table equals the one below figure for figure, so the flow repeats exactly at
-its pinned thread counts. The second run ended ``13 passed, 0 failed`` after
+its pinned thread counts. A clean dry run of commit 49349dd, whose placed
+report reads the constraints again, passed the same 13 steps in 47.7 minutes
+and read setup WNS +46.2 ps, TNS 0 at placement. The second run ended ``13 passed, 0 failed`` after
 75 minutes. Of the layout step, the slack check was done after 26 minutes;
 the checks of unconstrained ends and exceptions took another 37 on the
 routed design with parasitics. CI now leaves those two to the early check on
