@@ -73,3 +73,8 @@ output_ns = [0.0, 2.5]
 [[goal]]
 figure = "bench_port_gbps"
 min = 281.6
+
+# Outline area set at RTL freeze from 66% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 30252
