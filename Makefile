@@ -65,11 +65,12 @@ $(SYNTH_DIR)/bolan_sched.v: $(SIGNATURES)/synth
 plan: $(PLAN_DIR)/floorplan_plan.tcl
 
 $(SIGNATURES)/plan: FORCE | $(SYNTH_DIR)/bolan_sched.v
-	$(call signature,$(SYNTH_DIR)/bolan_sched.v flow/floorplan.py doc/interface.rst,)
+	$(call signature,$(SYNTH_DIR)/bolan_sched.v flow/floorplan.py doc/interface.rst signoff/bolan_sched.limits.toml,)
 
 $(PLAN_DIR)/floorplan_plan.tcl: $(SIGNATURES)/plan
 	@mkdir -p $(PLAN_DIR)
 	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_DIR)/bolan_sched.v --interface doc/interface.rst \
+		--limits signoff/bolan_sched.limits.toml \
 		--lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_32x46.lef \
 		--out $(PLAN_DIR)/floorplan_plan.tcl --report $(PLAN_DIR)/floorplan.rpt
 

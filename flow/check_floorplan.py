@@ -432,8 +432,9 @@ def main():
                  "die as planned", f"{die_width:.3f} x {die_height:.3f} um against "
                  f"{plan['die_width']:.3f} x {plan['die_height']:.3f}")
     width, height = core[2] - core[0], core[3] - core[1]
-    aspect = height / width
-    checks.check(1.0 <= aspect <= 1.25, "core aspect 1.0 to 1.25", f"{height:.2f} / {width:.2f} = {aspect:.3f}")
+    aspect = max(width, height) / min(width, height)
+    checks.check(1.0 <= aspect <= 1.25, "core aspect, longer side over shorter, 1.0 to 1.25",
+                 f"{max(width, height):.2f} / {min(width, height):.2f} = {aspect:.3f}")
     rows = design["rows"]
     if rows:
         span = (min(r[0] for r in rows), min(r[1] for r in rows),

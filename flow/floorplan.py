@@ -5,6 +5,7 @@ import argparse
 import math
 import re
 import sys
+import tomllib
 from collections import Counter, defaultdict
 from pathlib import Path
 
@@ -130,7 +131,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--interface", required=True)
     parser.add_argument("--utilization", type=float, default=0.66)
-    parser.add_argument("--aspect", type=float, default=1.0)
+    parser.add_argument("--aspect", type=float, default=1.25)
+    parser.add_argument("--limits", required=True)
     parser.add_argument("--margin", type=float, default=2.16)
     parser.add_argument("--strip", type=float, default=4.05)
     parser.add_argument("--halo", type=float, nargs=2, default=(1.08, 0.54))
@@ -140,6 +142,11 @@ def main():
 
     if not 1.0 <= args.aspect <= 1.25:
         fail(f"aspect {args.aspect} is outside 1.0 to 1.25")
+    goals = tomllib.loads(Path(args.limits).read_text()).get("goal", [])
+    area_goal = [goal["max"] for goal in goals if goal.get("figure") == "die_area_um2" and "max" in goal]
+    if len(area_goal) != 1:
+        fail(f"{args.limits} gives no single die_area_um2 goal")
+    max_die_area = area_goal[0]
     sizes, outputs = read_masters(args.lef)
     if MACRO not in sizes:
         fail(f"no LEF gives {MACRO}")
@@ -181,15 +188,21 @@ def main():
         fail("the netlist does not name the cells of every g_ingress[i]")
     cell_area = sum(unit_area.values())
 
-    # core from the utilization rule and the aspect
+    # Core from the utilization rule, wider than high. The supply enters the M7 straps at
+    # the north and south edges only, so the lowest core within the aspect limit gives the
+    # shortest path from the feed. Its height is eight tile rows.
     core_area = (cell_area + INPUTS * macro_area) / args.utilization
-    tile_pitch = snap(math.sqrt(core_area * args.aspect) / TILE_ROWS, ROW_HEIGHT, math.ceil)
+    tile_pitch = snap(math.sqrt(core_area / args.aspect) / TILE_ROWS, ROW_HEIGHT, math.ceil)
     core_height = TILE_ROWS * tile_pitch
     core_width = snap(core_area / core_height, SITE_WIDTH)
-    aspect = core_height / core_width
+
+    # Trim the width to the outline's area goal
+    die_height = core_height + 2 * args.margin
+    widest = snap(max_die_area / die_height - 2 * args.margin, SITE_WIDTH, math.floor)
+    core_width = min(core_width, widest)
+    aspect = max(core_width, core_height) / min(core_width, core_height)
     if not 1.0 <= aspect <= 1.25:
-        core_width = snap(core_height / max(1.0, min(1.25, aspect)), SITE_WIDTH, math.floor)
-        aspect = core_height / core_width
+        fail(f"core {core_width:.3f} x {core_height:.3f} um is outside the aspect limit")
 
     # ingress band: four inputs and their macros in each tile row
     inputs = macro_inputs(args.lef, MACRO)
@@ -200,12 +213,14 @@ def main():
     channel = max(MIN_CHANNEL, (band_width - 4 * macro_width) / 2)
     channel = snap(channel, SITE_WIDTH, math.ceil)
     band_width = 4 * macro_width + 2 * channel
-    macro_offset = snap((tile_pitch - macro_height) / 2, ROW_HEIGHT)
+
+    # Memories at the edge of their tile row nearer the feed: south half low, north half high
+    macro_offset_south = snap(args.halo[1], ROW_HEIGHT, math.ceil)
+    macro_offset_north = snap(tile_pitch - macro_height - args.halo[1], ROW_HEIGHT, math.floor)
 
     # pins, in port order along each edge
     ports = read_ports(args.interface)
     die_width = core_width + 2 * args.margin
-    die_height = core_height + 2 * args.margin
     pins = []
     west = [port for port in ports if port[0].startswith("ig_")]
     east = [port for port in ports if port[0].startswith(("xb_", "eg_"))]
@@ -241,7 +256,8 @@ def main():
         "core_width": core_width, "core_height": core_height, "margin": args.margin,
         "die_width": die_width, "die_height": die_height,
         "tile_pitch": tile_pitch, "strip_width": args.strip, "channel_width": channel,
-        "band_width": band_width, "macro_offset": macro_offset,
+        "band_width": band_width,
+        "macro_offset_south": macro_offset_south, "macro_offset_north": macro_offset_north,
         "macro_width": macro_width, "macro_height": macro_height,
         "halo_x": args.halo[0], "halo_y": args.halo[1],
         "utilization": args.utilization, "cell_area": cell_area,
@@ -271,9 +287,12 @@ def main():
         report.write("\n")
         report.write(f"macros: {INPUTS} x {macro_width} x {macro_height} = {INPUTS * macro_area:.1f} um2\n")
         report.write(f"core: ({cell_area:.1f} + {INPUTS * macro_area:.1f}) / {args.utilization} = {core_area:.1f} um2\n")
+        report.write(f"die: {die_width:.3f} x {die_height:.3f} um = {die_width * die_height:.1f} um2 "
+                     f"(goal at most {max_die_area})\n")
         report.write(f"core: {core_width:.3f} x {core_height:.3f} um, aspect {aspect:.3f}, "
                      f"utilization {(cell_area + INPUTS * macro_area) / (core_width * core_height):.3f}\n")
-        report.write(f"tile rows: {TILE_ROWS} x {tile_pitch:.3f} um\n")
+        report.write(f"tile rows: {TILE_ROWS} x {tile_pitch:.3f} um, memories {macro_offset_south:.2f} um above "
+                     f"the row's foot in the south half and {macro_offset_north:.2f} um in the north half\n")
         report.write(f"ingress per tile row: {row_need:.1f} um2 with hold buffers "
                      f"({HOLD_BUFFERS_PER_INPUT} x {len(inputs)} inputs, {hold_area:.1f} um2 a macro)\n")
         report.write(f"channel: {channel:.3f} um (at least {MIN_CHANNEL}), band {band_width:.3f} um\n")

@@ -9,7 +9,6 @@ set core_y [ord::dbu_to_microns [$core yMin]]
 set strip [dict get $::floorplan strip_width]
 set channel [dict get $::floorplan channel_width]
 set pitch [dict get $::floorplan tile_pitch]
-set offset [dict get $::floorplan macro_offset]
 set width [dict get $::floorplan macro_width]
 
 # Find the memories and the input each belongs to
@@ -28,7 +27,8 @@ foreach inst [$block getInsts] {
     set pair [expr {($input % 4) / 2}]
     set east [expr {$input % 2}]
     set x [expr {$core_x + $strip + $pair * (2 * $width + $channel) + $east * ($width + $channel)}]
-    set y [expr {$core_y + $row * $pitch + $offset}]
+    set half [expr {$row < 4 ? "south" : "north"}]
+    set y [expr {$core_y + $row * $pitch + [dict get $::floorplan macro_offset_$half]}]
 
     # The pins sit on the LEF's left edge: MY turns them east, R0 keeps them west
     set orientation [expr {$east ? "R0" : "MY"}]
