@@ -185,12 +185,20 @@ $(REPORTS)/7_eco_layout.png: $(SIGNATURES)/route_picture
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(CURDIR)/$(PLATFORM_DIR) DEF_FILE=$(CURDIR)/$(RESULTS)/7_eco.def \
 	IMAGE_DIR=$(CURDIR)/$(REPORTS) IMAGE_STAGE=7_eco openroad -no_splash -exit flow/picture.tcl
 
-# Small pictures of the placed and the routed block for the README, made from the
-# flow's own pictures
+# Floorplan of the same layout: memories, cells by unit and pins, without wires
+$(SIGNATURES)/floorplan_picture: FORCE | $(RESULTS)/7_eco.gds
+	$(call signature,$(RESULTS)/7_eco.def flow/floorplan_picture.py,)
+
+$(REPORTS)/7_eco_floorplan.png: $(SIGNATURES)/floorplan_picture
+	$(PYTHON) flow/floorplan_picture.py --def $(RESULTS)/7_eco.def --out $@ \
+		--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_32x46.lef
+
+# Small pictures of the placed and the routed block for the README: the placed one from
+# the flow's own picture, the routed one its floorplan
 .PHONY: images
-images: $(REPORTS)/3_place_layout.png $(REPORTS)/7_eco_layout.png
+images: $(REPORTS)/3_place_layout.png $(REPORTS)/7_eco_floorplan.png
 	convert $(REPORTS)/3_place_layout.png -resize 480x480 -colors 64 doc/images/placed_layout.png
-	convert $(REPORTS)/7_eco_layout.png -resize 480x480 -colors 64 doc/images/routed_layout.png
+	cp $(REPORTS)/7_eco_floorplan.png doc/images/routed_layout.png
 
 # Figures of every stage in one table
 stages: | $(RESULTS)/7_eco.gds $(RESULTS)/3_place.def
