@@ -83,12 +83,16 @@ early_job=$!
 # Clock tree, routing with no overflow and no router violation, GDS and the timing ECO
 step route make final
 
-# Placement, macros, supplies, routing and slack of the routed design; a failure passes
-# only where signoff/pending lists it. Unconstrained ends and exceptions that match
-# nothing are judged by the early check: on the routed design, with parasitics, those
-# two checks took another 37 minutes.
-step layout signoff_step "$OUT/layout.signoff.log" \
-    --only placement,macros,grid,routing,slack -j 4 --out build/signoff/ci_layout
+# Placement, macros, supplies, routing and slack of the routed design, beside the checks
+# below; a failure passes only where signoff/pending lists it. Unconstrained ends and
+# exceptions that match nothing are judged by the early check: on the routed design, with
+# parasitics, those two checks took another 37 minutes. The slack check times both modes
+# at three corners, six runs that share 6 cores here.
+echo "ci: layout: started beside the checks"
+layout_started=$SECONDS
+signoff_step "$OUT/layout.signoff.log" --only placement,macros,grid,routing,slack -j 6 \
+    --out build/signoff/ci_layout > "$OUT/layout.log" 2>&1 &
+layout_job=$!
 
 # Floorplan, scan and grid targets of the placed and the routed design, and the layers of the GDS
 step floorplan make check
@@ -104,6 +108,9 @@ step scan make scan VERIF_ODB="$RESULTS/7_eco.odb"
 # Four-state start-up through each reset, and the update to condition-bit bound
 step startup make startup
 step bound make bound
+
+# Collect the layout checks
+collect layout $layout_job $layout_started
 
 # Collect the early sign-off
 collect early $early_job $early_started
