@@ -484,10 +484,19 @@ The outline follows from the synthesized area of the frozen RTL (see RTL
 freeze below). With every flop counted as its scan flop, the 99,262 cells take
 16,806.0 um2 and the 32 SRAMs 32 x 6.08 x 11.2 = 2,179.1 um2 (floorplan report
 of the full-size flow at the freeze, run *First full pass*). At 66%
-utilization the core is (16,806.0 + 2,179.1) / 0.66 = 28,765.3 um2, which the
-floorplan script lays out as 168.588 um wide and 170.640 um high in rows of
-0.27 um (aspect 1.012). A margin of 2.16 um on each side for the pins and the
-strap ends gives a die of 172.908 x 174.960 um, 30,252 um2. The data flow runs
+utilization the core is (16,806.0 + 2,179.1) / 0.66 = 28,765.3 um2.
+
+The supply reaches the block only at the north and south ends of its M7
+straps (section Power grid), so the drop at a point grows with its distance
+from those edges. The core is therefore laid out wider than high, and as low
+as the aspect limit of 1.25 allows: eight tile rows of 71 cell rows (19.17 um)
+give a height of 153.36 um, and the width follows from the area as 187.57 um.
+A margin of 2.16 um on each side for the pins and the strap ends would make
+the die 30,257 um2, over the outline's goal of 30,252 um2, so the width is
+trimmed to 187.488 um: a die of 191.808 x 157.680 um (30,244 um2), a core
+aspect of 1.223 and a utilization of 66.0%. The first routed layout had a tall
+outline of the same area (168.59 x 170.64 um core); the wide one shortens the
+path from the feed by a tenth (run *IR drop: wide outline*). The data flow runs
 from west to east.
 
 =========================  =============================================================
@@ -495,11 +504,13 @@ Region                     Content and size
 =========================  =============================================================
 West port strip, 4 um      Update input, ready and grant output flops, each port at the
                            height of its tile row, with its own taps
-Ingress band, 72.4 um      8 tile rows of 21.33 um, one for ports 4r to 4r+3. In each row
+Ingress band, 73.7 um      8 tile rows of 19.17 um, one for ports 4r to 4r+3. In each row
                            two facing pairs of SRAMs: one mirrored (MY, pins east) and
                            one unmirrored (R0, pins west) face a shared channel, and the
-                           second pair stands back to back with the first
-Ingress channels, 24 um    Each holds two inputs' logic (758 um2 a tile row with the
+                           second pair stands back to back with the first. In the four
+                           southern rows the SRAMs stand at the foot of the row, in the
+                           four northern ones at its head, nearer the edge that feeds them
+Ingress channels, 24.7 um  Each holds two inputs' logic (752 um2 a tile row with the
                            hold buffers, 5 for each of a macro's 53 inputs), which would
                            need about 15.6 um at 66%; the 24 um minimum leaves room for
                            the hold buffers and the macro pin escape
@@ -519,31 +530,56 @@ gets its own taps, so every cell lies within 30 um of a tap.
 Power grid
 ----------
 
-The grid uses M1 and M2 rails, M5 vertical straps of 0.12 um at a 5.4 um pitch
-that also cross each SRAM's M4 supply stripes, M6 horizontal straps of
-0.288 um at a 4.48 um pitch and M7 vertical straps of 0.544 um at a 4.544 um
-pitch (71 tracks). A VDD and VSS pair of M7 straps with its spacing blocks 21
-M7 tracks, so the 37 pairs across the core take 777 of 2,634 tracks, 29.5%.
-At a 4.48 um pitch a 38th pair fitted and took 30.3%. The M6 straps take
-18.4% of M6. Both are within the 30% limit, as the floorplan check measures
-on the routed layout.
-
-The M7 straps are the block's supply pins and run to the north and south core
+The M7 straps are the block's supply pins and run to the north and south die
 edges, because the chip has no M8 over the block and reaches them only there.
 The static drop is therefore judged with the supply fed at the strap ends
-alone. Current then travels up to half the block height (85 um) along M7,
-and a strap fed from both ends with an even load drops I R / 8 at its middle.
-Sign-off's static analysis of the first routed layout, at the workload's
-activity at the typical corner (55 mW on VDD), gives a worst drop of 6.4% on
-each rail, against the 3% allowed (run *First full pass*). The drop grows
-with the distance from the north and south edges and is largest in the
-ingress band, where the SRAMs draw most current: about 40 mV at mid-height in
-the west against 14 mV in the east. Even spread evenly over the width, the
-mid-height drop would be about 3.7%, so no share of the M6 straps closes the
-gap while M7 stays within its 30% of the tracks. M5 straps of 0.408 um took
-the drop to 4.9% in a trial build, at 15 tracks of global routing overflow
-(run *Wider M5 straps against the IR drop*). The limit needs more feed
-points from the chip or a lower power budget; it stays open.
+alone, and the grid is sized for that feed and for where the current is drawn.
+
+For a column of the core fed from both ends and loaded evenly, the drop at
+mid-height is J H / (8 g): J is the current that the column draws for each um
+of its width, H the die height (157.7 um) and g the vertical conductance of
+one rail's M5 and M7 straps for each um of width (the sum of width over sheet
+resistance and pitch, with 0.401 ohm per square on M7 and 0.463 on M5). The
+workload's power at the typical corner is 55 mW, of which the ingress band,
+with the SRAMs and their inputs' logic, draws 47 mW on its 77.7 um, and the
+rest of the core 8 mW on 110 um (sign-off's power table of the whole sign-off
+run on the CI build of d5e12ac, the last with the earlier grid). That is
+J = 0.87 mA/um in the band and 0.10 mA/um east of it. Held to 21 mV (3% of
+0.7 V) on its own, the band needs g = 0.87 mA/um x 157.7 um / (8 x 21 mV) =
+0.81.
+
+=========  =====================================  ======  =====================
+Layer      Straps (VDD and VSS pairs)             g       Track share
+=========  =====================================  ======  =====================
+M7, band   0.544 um, pairs every 40 tracks        0.53    29.0% of M7 over the
+           (2.56 um)                                      core (limit 30%)
+M7, grid   0.544 um, pairs every 160 tracks       0.13
+           (10.24 um)
+M5, band   two pairs of 0.984 um over each SRAM   0.22    no limit
+           column, 1 um clear of its pin edge;    0.07
+           0.216 um every 5.4 um in the channels
+M5, grid   0.12 um every 5.4 um                   0.05
+M6         0.416 um every 4.48 um, horizontal     -       23.8% of M6 (limit 30%)
+=========  =====================================  ======  =====================
+
+M7 can give the band no more than it has, since a pair of its widest straps
+blocks 21 tracks and the 41 pairs already take 29.0% of the tracks; the grid
+keeps a pair every 160 tracks for its own current. M5 makes up the rest where
+signals need it least: over the SRAMs it carries only the wires that cross
+them. The M2 to M5 via stacks have at most four cut columns, so that M3 and M4
+stay open under the wide M5 straps. The M6 straps spread the band's current
+sideways onto the grid's M7 straps, on which the grid's own current would
+drop only about 11 mV. M5 also crosses each SRAM's M4 supply stripes, and
+the SRAMs stand at the edge of their tile row nearer the feed (section
+Floorplan). No signal or shape goes above M7.
+
+Sign-off's static analysis of the routed layout reads 2.88% on VDD and 2.83%
+on VSS, even across the width, with the worst point at the band's east edge
+(run *IR drop: a grid shaped to the current*). The same outline with the
+earlier uniform grid (M7 pairs every 71 tracks, 0.12 um M5, 0.288 um M6)
+read 5.43%, and the first, taller outline 6.39%. The figures rest on the SRAM
+power estimate of 0.6 mW a macro, which is 35% of the block's power, so the
+margin of 0.9 mV holds up to about 0.67 mW a macro.
 
 Clocking and test
 -----------------

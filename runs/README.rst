@@ -90,3 +90,30 @@ did not produce the figure. Each run has a record beside this file.
      - 15 tracks
      - 0
      - 120,297 / 18,489
+   * - :doc:`ir_power` (power of the release build, read only)
+     - 5bab2b9
+     - sign-off's power table
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`ir_wide_outline` (wide outline, uniform grid)
+     - 5bab2b9
+     - GDS, ECO, power and IR only
+     - +11.4
+     - 0.0
+     - +5.6 (flow)
+     - 2 tracks
+     - 0
+     - 118,336 / 18,343
+   * - :doc:`ir_shaped_grid` (wide outline, shaped grid)
+     - 5bab2b9
+     - GDS, ECO, power and IR only
+     - +17.3
+     - 0.0
+     - +6.0 (flow)
+     - 4 tracks
+     - 0
+     - 117,686 / 18,366
