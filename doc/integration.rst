@@ -69,14 +69,31 @@ already issued is never withdrawn.
 Power
 -----
 
-The block's supply pins are its vertical M7 straps. The chip has no M8 or M9
-over the block, so the top level connects to the straps only where they meet
-the north and south edges of the block. The static IR drop of the block is
-held to its share of the 3% allowed per rail with the supply fed at those ends
-only; the chip's own drop to the block edge comes on top. The routed block does
-not meet that yet: sign-off reads 6.4% on each rail (specification, section
-Power grid). The SRAM power is an estimate (0.6 mW per macro over its Liberty
-figure) until a characterized view exists.
+The block's supply pins are its vertical M7 straps, 41 pairs of 0.544 um
+VDD and VSS straps that run from the south die edge to the north one: a pair
+every 2.56 um over the ingress band (the west 80 um) and every 10.24 um over
+the rest. The chip has no M8 or M9 over the block, so the top level must
+connect on M7 to the strap ends at the north and south edges, where the pin
+shapes lie between the die edge and the core (2.16 um). Feed every strap at
+both ends: the grid is sized for current entering at all of them.
+
+======================================  =====================================
+Figure                                  Value
+======================================  =====================================
+Static IR drop, VDD, fed at the ends    2.88% (20.1 mV at 0.7 V)
+Static IR drop, VSS                     2.83%
+Share of the 3% the block uses          96%
+Power at the workload, typical corner   54.5 mW, 39.5 mW of it in the SRAMs
+M7 straps                               29.0% of the M7 tracks
+M6 straps                               23.8% of the M6 tracks
+======================================  =====================================
+
+The figures are sign-off's, with ideal supplies at the strap ends (run *IR
+drop: a grid shaped to the current*), so the chip's own drop up to those ends
+adds to them, and its share of the rail's budget must fit the remaining 0.12%.
+They rest on an estimate of the SRAM power (0.6 mW per macro over its
+Liberty figure, which is a typical-corner view only) until a characterized
+view exists; at 0.67 mW a macro the block alone would reach 3%.
 
 Pins and layers
 ---------------
