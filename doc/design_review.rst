@@ -89,9 +89,11 @@ Findings on the plan
      - The SRAM Liberty charges 1.345 pJ an edge, about 3 mW a macro ungated.
      - S
      - Each macro's clock is gated to its access cycles; straps over the
-       ingress band sized for the macros.
-     - Sign-off power and IR on the workload run (run *First full pass*):
-       power passes; IR drop 6.4% per rail against 3%, listed as open.
+       ingress band sized for the macros' current.
+     - Sign-off power and IR on the workload run: power passes; IR drop 6.4%
+       per rail on the first layout (run *First full pass*), 2.88% with the
+       wide outline and the grid shaped to the band's current (run *IR drop:
+       a grid shaped to the current*).
    * - M1
      - Diagonal sums read a snapshot that changed under them.
      - M
@@ -180,10 +182,11 @@ Second set of cases
      - S
      - M7 straps run to the north and south core edges; sign-off's IR sources
        are placed at those ends only, and the straps are sized from that.
-     - Sign-off IR check on the routed layout, fed over the 152 strap-end
-       pin shapes on M7 alone: 6.4% per rail at the workload's activity (run
-       *First full pass*), against 3%; listed as open. The placement estimate
-       at the default activity had read 32.8% at SS.
+     - Sign-off IR check on the routed layout, fed over the strap-end pin
+       shapes on M7 alone: 6.4% per rail at the workload's activity on the
+       first layout (run *First full pass*); 2.88% on VDD and 2.83% on VSS
+       with the wide outline and the shaped grid, fed over 164 pin shapes
+       (run *IR drop: a grid shaped to the current*).
    * - C3
      - After a ``sched_clk`` reset, write A waits; a ``cfg_clk`` reset
        withdraws it; write B follows at once and is acknowledged by A's late
