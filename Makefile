@@ -261,3 +261,6 @@ bound:
 
 scan: $(NETLIST)
 	tools/scan.sh --netlist $(NETLIST) --report $(SCAN_REPORT) --build $(VERIF)/scan --threads $(VERIF_THREADS)
+
+# Hand-off views of the routed block
+include flow/views.mk

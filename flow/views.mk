@@ -1,0 +1,34 @@
+# Hand-off views of the routed block
+
+VIEWS := build/views
+VIEWS_THREADS ?= 4
+VIEW_FILES := $(addprefix $(VIEWS)/bolan_sched,.gds .lef _slow.lib _fast.lib .v _pg.v _slow.spef _fast.spef _func.sdc _shift.sdc)
+
+.PHONY: views
+views: $(VIEWS)/manifest.txt
+
+# Rebuild the views when the ECO's database or their scripts change
+VIEWS_INPUTS := $(foreach kind,odb v spef gds def,$(RESULTS)/7_eco.$(kind)) $(ROUTE_HOOKS) flow/config.mk \
+	flow/views.mk flow/views.tcl flow/views_model.tcl tools/tools.mk
+$(SIGNATURES)/views: FORCE | $(RESULTS)/7_eco.gds
+	$(call signature,$(VIEWS_INPUTS),)
+
+# Copy the flow's layout, netlist and parasitics, then write the rest
+# The kit has one set of extraction rules, so both corners get the same parasitics. Each
+# model comes from a session of its own, after the constraints that it starts from.
+$(VIEWS)/manifest.txt: $(SIGNATURES)/views
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/7_eco.gds $(VIEWS)/bolan_sched.gds
+	cp $(RESULTS)/7_eco.v $(VIEWS)/bolan_sched.v
+	cp $(RESULTS)/7_eco.spef $(VIEWS)/bolan_sched_slow.spef
+	cp $(RESULTS)/7_eco.spef $(VIEWS)/bolan_sched_fast.spef
+	VIEWS_DIR=$(CURDIR)/$(VIEWS) $(ORFS) NUM_CORES=$(VIEWS_THREADS) run \
+		RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views
+	for corner in slow fast; do \
+		VIEWS_DIR=$(CURDIR)/$(VIEWS) VIEWS_CORNER=$$corner $(ORFS) NUM_CORES=$(VIEWS_THREADS) run \
+			RUN_SCRIPT=$(CURDIR)/flow/views_model.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+	cd $(VIEWS) && sha256sum $(notdir $(VIEW_FILES)) > manifest.txt.new
+	mv $(VIEWS)/manifest.txt.new $@
+	@echo "views: wrote $(words $(VIEW_FILES)) views into $(VIEWS)"
