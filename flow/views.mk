@@ -4,7 +4,7 @@ VIEWS := build/views
 VIEWS_THREADS ?= 4
 VIEW_FILES := $(addprefix $(VIEWS)/bolan_sched,.gds .lef _slow.lib _fast.lib .v _pg.v _slow.spef _fast.spef _func.sdc _shift.sdc)
 
-.PHONY: views
+.PHONY: views views-check
 views: $(VIEWS)/manifest.txt
 
 # Rebuild the views when the ECO's database or their scripts change
@@ -32,3 +32,17 @@ $(VIEWS)/manifest.txt: $(SIGNATURES)/views
 	cd $(VIEWS) && sha256sum $(notdir $(VIEW_FILES)) > manifest.txt.new
 	mv $(VIEWS)/manifest.txt.new $@
 	@echo "views: wrote $(words $(VIEW_FILES)) views into $(VIEWS)"
+
+# Read every view back in the tool that consumes it
+# The target reads what is there and builds nothing. Its flat timing runs four sessions
+# side by side, on one thread each.
+VIEWS_CHECK := $(VIEWS)/check
+VIEWS_CONFIG ?= signoff/bolan_sched.toml
+VIEWS_TIMEOUT ?= 1800
+views-check:
+	rm -rf $(VIEWS_CHECK)
+	mkdir -p $(VIEWS_CHECK)
+	VIEWS_ORFS="$(ORFS) OPENROAD_EXE=$$(command -v openroad)" $(PYTHON) flow/views_check.py \
+		--views $(VIEWS) --out $(VIEWS_CHECK) --def $(RESULTS)/7_eco.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--config $(VIEWS_CONFIG) --threads $(VIEWS_THREADS) --timeout $(VIEWS_TIMEOUT) 2>&1 | tee $(VIEWS_CHECK)/views_check.log; \
+	test $${PIPESTATUS[0]} -eq 0
