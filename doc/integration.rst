@@ -119,3 +119,38 @@ Test
 flop has only an inverted output. ``test_mode`` bypasses both reset
 synchronizers so that the pins reset the block directly. Hold ``scan_en`` and
 ``test_mode`` low in functional operation. The SRAMs are not in the chains.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the routed block into
+``build/views/`` from the flow's final database, and ``make views-check``
+reads each one back in the tool that consumes it and times the ports from the
+models against the budgets above. No view is kept in the repository, because
+``make views`` rebuilds them.
+
+=====================  ============================  ======================
+View                   File                          Target
+=====================  ============================  ======================
+Layout, M1 to M7       ``bolan_sched.gds``           ``make views``
+Abstract               ``bolan_sched.lef``           ``make views``
+Timing models          ``bolan_sched_slow.lib``,     ``make views``
+                       ``bolan_sched_fast.lib``
+Netlist                ``bolan_sched.v``             ``make views``
+Netlist with supplies  ``bolan_sched_pg.v``          ``make views``
+Parasitics             ``bolan_sched_slow.spef``,    ``make views``
+                       ``bolan_sched_fast.spef``
+Constraints            ``bolan_sched_func.sdc``,     ``make views``
+                       ``bolan_sched_shift.sdc``
+Read-back record       ``check/views_check.log``     ``make views-check``
+=====================  ============================  ======================
+
+The models hold the functional mode at SS (0.63 V, 100 C) and FF (0.77 V,
+0 C), with no driving cell on the ports. Their arcs count from the clock pins
+and include the block's clock tree, while the budgets count from the mean
+clock arrival at the registers. Your tree must therefore reach ``sched_clk``
+and ``cfg_clk`` early by the block's mean insertion delay, which the read-back
+prints for each corner (run *Hand-off views of the routed block*). Both SPEF
+files hold the same extraction, because the kit has one set of extraction
+rules. The constraints name inner pins of the netlist and serve flat timing
+with it. In the layout the SRAMs are empty cells, as they are in sign-off.
