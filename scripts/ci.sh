@@ -86,13 +86,19 @@ step route make final
 # Placement, macros, supplies, routing and slack of the routed design, beside the checks
 # below; a failure passes only where signoff/pending lists it. Unconstrained ends and
 # exceptions that match nothing are judged by the early check: on the routed design, with
-# parasitics, those two checks took another 37 minutes. The slack check times both modes
-# at three corners, six runs that share 6 cores here.
+# parasitics, those two checks took another 37 minutes. The routing check works through
+# its windows one after another for about 18 minutes, so it runs on its own beside the
+# six timing runs of the slack check, which share 6 cores.
 echo "ci: layout: started beside the checks"
 layout_started=$SECONDS
-signoff_step "$OUT/layout.signoff.log" --only placement,macros,grid,routing,slack -j 6 \
+signoff_step "$OUT/layout.signoff.log" --only placement,macros,grid,slack -j 6 \
     --out build/signoff/ci_layout > "$OUT/layout.log" 2>&1 &
 layout_job=$!
+echo "ci: routing: started beside the checks"
+routing_started=$SECONDS
+signoff_step "$OUT/routing.signoff.log" --only routing -j 2 \
+    --out build/signoff/ci_routing > "$OUT/routing.log" 2>&1 &
+routing_job=$!
 
 # Floorplan, scan and grid targets of the placed and the routed design, and the layers of the GDS
 step floorplan make check
@@ -109,8 +115,9 @@ step scan make scan VERIF_ODB="$RESULTS/7_eco.odb"
 step startup make startup
 step bound make bound
 
-# Collect the layout checks
+# Collect the layout and routing checks
 collect layout $layout_job $layout_started
+collect routing $routing_job $routing_started
 
 # Collect the early sign-off
 collect early $early_job $early_started
