@@ -119,6 +119,86 @@ for {set k 0} {$k < $chains} {incr k} {
     lappend orders $order
 }
 
+# Find the flop of the same synchronizer that its first stage drives, through the
+# buffers, inverters and reset gates between them
+proc ::scan_next_stage {inst} {
+    set prefix [string range [$inst getName] 0 [string last . [$inst getName]]]
+    set nets [list [[$inst findITerm QN] getNet]]
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set sink [$iterm getInst]
+                set master [[$sink getMaster] getName]
+                if {[string match SDFH* $master]} {
+                    if {[[$iterm getMTerm] getName] eq "D" && [string first $prefix [$sink getName]] == 0} {
+                        return $sink
+                    }
+                    continue
+                }
+                foreach out [$sink getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend next [$out getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return "NULL"
+}
+
+# A synchronizer's first stage may feed nothing but its second stage, so that stage
+# follows it in the chain too. A second stage in another chain trades places with the
+# flop behind the first stage, which keeps every chain's length.
+for {set k 0} {$k < $chains} {incr k} {
+    set position 0
+    while {$position < [llength [lindex $orders $k]]} {
+        set order [lindex $orders $k]
+        set inst [lindex $order $position 0]
+        if {![string match $no_end_pattern [$inst getName]]} {
+            incr position
+            continue
+        }
+        set second [::scan_next_stage $inst]
+        if {$second eq "NULL"} {
+            error "scan_stitch: no second stage found behind [$inst getName]"
+        }
+        set found [lsearch -exact -index 0 $order $second]
+        if {$found >= 0 && $found != $position + 1} {
+            set flop [lindex $order $found]
+            set order [lreplace $order $found $found]
+            if {$found < $position} {
+                incr position -1
+            }
+            set order [linsert $order [expr {$position + 1}] $flop]
+            lset orders $k $order
+            puts "scan_stitch: [$second getName] moved behind [$inst getName]"
+        } elseif {$found < 0} {
+            set other -1
+            for {set j 0} {$j < $chains} {incr j} {
+                set found [lsearch -exact -index 0 [lindex $orders $j] $second]
+                if {$found >= 0} {
+                    set other $j
+                    break
+                }
+            }
+            set behind [lindex $order [expr {$position + 1}]]
+            set flop [lindex $orders $other $found]
+            if {$other < 0 || $behind eq "" || [lindex $behind 3] ne [lindex $flop 3]} {
+                error "scan_stitch: cannot bring [$second getName] behind [$inst getName]"
+            }
+            lset orders $other $found $behind
+            lset orders $k [expr {$position + 1}] $flop
+            puts "scan_stitch: [$second getName] traded into chain $k behind [$inst getName]"
+        }
+        incr position
+    }
+}
+
 # No chain ends on the first stage of a synchronizer: trade it for the nearest flop
 # of the same clock before it
 set reordered {}
