@@ -154,3 +154,14 @@ prints for each corner (run *Hand-off views of the routed block*). Both SPEF
 files hold the same extraction, because the kit has one set of extraction
 rules. The constraints name inner pins of the netlist and serve flat timing
 with it. In the layout the SRAMs are empty cells, as they are in sign-off.
+
+Estimates
+---------
+
+Two figures rest on an estimate until the SRAM has a characterized view. The
+SRAM's Liberty view is a typical-corner view only, so every path into or out
+of the 32 SRAMs is timed with typical delays at SS and FF alike, derated by
+10% either way in place of the 5% of the other cells. The power and
+the IR drop take the view's own figures plus 0.6 mW for each SRAM, which is
+35% of the block's power. The SRAMs also have no layout in the GDS and stand
+as their LEF pins in DRC and LVS.
