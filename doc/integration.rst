@@ -80,20 +80,20 @@ both ends: the grid is sized for current entering at all of them.
 ======================================  =====================================
 Figure                                  Value
 ======================================  =====================================
-Static IR drop, VDD, fed at the ends    2.88% (20.1 mV at 0.7 V)
-Static IR drop, VSS                     2.83%
-Share of the 3% the block uses          96%
-Power at the workload, typical corner   54.5 mW, 39.5 mW of it in the SRAMs
+Static IR drop, VDD, fed at the ends    2.67% (18.7 mV at 0.7 V)
+Static IR drop, VSS                     2.60%
+Share of the 3% the block uses          89%
+Power at the workload, typical corner   54.8 mW, 39.5 mW of it in the SRAMs
 M7 straps                               29.0% of the M7 tracks
 M6 straps                               23.8% of the M6 tracks
 ======================================  =====================================
 
-The figures are sign-off's, with ideal supplies at the strap ends (run *IR
-drop: a grid shaped to the current*), so the chip's own drop up to those ends
-adds to them, and its share of the rail's budget must fit the remaining 0.12%.
+The figures are sign-off's, with ideal supplies at the strap ends, on the
+release build (run *Release 1.0*), so the chip's own drop up to those ends
+adds to them, and its share of the rail's budget must fit the remaining 0.33%.
 They rest on an estimate of the SRAM power (0.6 mW per macro over its
 Liberty figure, which is a typical-corner view only) until a characterized
-view exists; at 0.67 mW a macro the block alone would reach 3%.
+view exists; at about 0.8 mW a macro the block alone would reach 3%.
 
 Pins and layers
 ---------------

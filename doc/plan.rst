@@ -573,13 +573,15 @@ drop only about 11 mV. M5 also crosses each SRAM's M4 supply stripes, and
 the SRAMs stand at the edge of their tile row nearer the feed (section
 Floorplan). No signal or shape goes above M7.
 
-Sign-off's static analysis of the routed layout reads 2.88% on VDD and 2.83%
-on VSS, even across the width, with the worst point at the band's east edge
-(run *IR drop: a grid shaped to the current*). The same outline with the
-earlier uniform grid (M7 pairs every 71 tracks, 0.12 um M5, 0.288 um M6)
-read 5.43%, and the first, taller outline 6.39%. The figures rest on the SRAM
-power estimate of 0.6 mW a macro, which is 35% of the block's power, so the
-margin of 0.9 mV holds up to about 0.67 mW a macro.
+Sign-off's static analysis of the routed layout read 2.88% on VDD and 2.83%
+on VSS when the grid was first built, even across the width, with the worst
+point at the band's east edge (run *IR drop: a grid shaped to the current*),
+and 2.67% and 2.60% on the release build (run *Release 1.0*). The same
+outline with the earlier uniform grid (M7 pairs every 71 tracks, 0.12 um M5,
+0.288 um M6) read 5.43%, and the first, taller outline 6.39%. The figures rest
+on the SRAM power estimate of 0.6 mW a macro, which is 35% of the block's
+power, so the release build's margin of 2.3 mV holds up to about 0.8 mW a
+macro.
 
 Clocking and test
 -----------------

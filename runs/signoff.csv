@@ -1,16 +1,16 @@
 name,figure,value
 bolan_sched,bench_mean_matching,32
 bolan_sched,bench_port_gbps,281.63
-bolan_sched,cell_area_um2,18501.1
-bolan_sched,core_area_um2,28767.9
-bolan_sched,die_area_um2,30252
+bolan_sched,cell_area_um2,18461
+bolan_sched,core_area_um2,28753.2
+bolan_sched,die_area_um2,30244.3
 bolan_sched,excepted_endpoints,312
 bolan_sched,exceptions,30
-bolan_sched,hold_slack_ns,0.003806
+bolan_sched,hold_slack_ns,0.004401
 bolan_sched,max_delays_ns,0.909
 bolan_sched,period_ns,0.909
-bolan_sched,power_mw,54.875
-bolan_sched,setup_slack_ns,0.028049
+bolan_sched,power_mw,54.7682
+bolan_sched,setup_slack_ns,0.031778
 bolan_sched,synth_cells,99262
 bolan_sched,timed_endpoints,92560
-bolan_sched,wire_length_um,1.35823e+06
+bolan_sched,wire_length_um,1.32485e+06
