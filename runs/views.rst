@@ -230,6 +230,16 @@ scan_* outputs, 16  300     365.0, +214.0     168.1, +410.9     -18.8
 Every port passes from the mean clock arrival at both corners. The worst hold
 slack on the same terms is +1.4 ps at FF (``ig_upd_output[0]``), not judged.
 
+Release build
+-------------
+
+On the release build of commit fdde6cd (run :doc:`release_1_0`), ``make
+views`` took 102 s and ``make views-check`` passed 47 of 47 checks in 285 s.
+The abstract holds 41 VDD and 41 VSS straps, each with a pin at both ends.
+Every port passes from the mean clock arrival at both corners; the worst at
+SS are the grant outputs, clock to output 340.3 ps and +128.7 ps of slack.
+From the clock pin they miss by 119.2 ps, for the reason given above.
+
 Not checked
 -----------
 
