@@ -117,3 +117,30 @@ did not produce the figure. Each run has a record beside this file.
      - 4 tracks
      - 0
      - 117,686 / 18,366
+   * - :doc:`release_1_0` first whole run (b0310a9)
+     - 5bab2b9
+     - whole sign-off, stopped in the mutants; crossings failed
+     - +17.3 (flow)
+     - 0.0
+     - +6.0 (flow)
+     - 4 tracks
+     - 0
+     - 117,686 / 18,366
+   * - :doc:`release_1_0` (fdde6cd, release 1.0)
+     - 5bab2b9
+     - GDS, ECO, whole sign-off: SIGNOFF PASS
+     - +12.2 (flow), +31.8 (sign-off)
+     - 0.0
+     - +6.2 (flow), +4.4 (sign-off)
+     - 5 tracks
+     - 0
+     - 119,698 / 18,461
+   * - :doc:`views` (hand-off views, read back)
+     - 5bab2b9
+     - views from the ECO's database
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
