@@ -31,13 +31,14 @@ FLOW_FILL := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk DONT_USE_CELLS='$(FLOW_DONT_USE)' FILL_CELLS='$(FLOW_FILL)'
 
-.PHONY: all platform synth plan floorplan place report picture check cts route final gds stages eco clean FORCE
+.PHONY: all platform synth plan floorplan place report picture check cts route final gds stages eco eco-database clean FORCE
 all: final
 
 # A signature holds the hashes of a stage's inputs and is rewritten only when they
 # change, so a stage reruns on new content, never on a new date.
-signature = @mkdir -p $(SIGNATURES) && { sha256sum $(1) && echo '$(2)'; } > $@.new && \
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $(notdir $@)"; fi
+# Two make calls that run side by side each write their own copy first.
+signature = @mkdir -p $(SIGNATURES) && { sha256sum $(1) && echo '$(2)'; } > $@.new.$$$$ && \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "changed: $(notdir $@)"; fi
 
 # Platform
 platform: $(PLATFORM_DIR)/config.mk
@@ -121,20 +122,27 @@ $(eval $(call flow_stage,5_route,5_2_route,5_1_grt,$(ROUTE_HOOKS) flow/fill_conn
 $(eval $(call flow_stage,6_final,5_route,5_route,$(ROUTE_HOOKS) flow/final_report.tcl,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
 
 floorplan: $(RESULTS)/2_floorplan.odb
-place: $(RESULTS)/3_place.odb
+place: $(RESULTS)/3_place.def
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 final: eco $(REPORTS)/7_eco_layout.png stages
 
-# Placed timing at SS, the DEF, pictures and the floorplan check
-report: $(RESULTS)/3_place.def
+# Placed DEF, timing at SS, pictures and the floorplan check
+report: $(REPORTS)/3_place_summary.rpt
 picture: $(REPORTS)/3_place_layout.png
+
+$(SIGNATURES)/place_def: FORCE | $(RESULTS)/3_place.odb
+	$(call signature,$(RESULTS)/3_place.odb flow/place_def.tcl,)
+
+$(RESULTS)/3_place.def: $(SIGNATURES)/place_def
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_def.tcl RUN_LOG_NAME_STEM=3_place_def
 
 $(SIGNATURES)/report: FORCE | $(RESULTS)/3_place.odb
 	$(call signature,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk flow/place_report.tcl,)
 
-$(RESULTS)/3_place.def: $(SIGNATURES)/report
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_report
+REPORT_THREADS ?= 8
+$(REPORTS)/3_place_summary.rpt: $(SIGNATURES)/report
+	$(ORFS) NUM_CORES=$(REPORT_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_report
 
 $(SIGNATURES)/picture: FORCE | $(RESULTS)/3_place.def
 	$(call signature,$(RESULTS)/3_place.def flow/picture.tcl,)
@@ -166,16 +174,24 @@ $(RESULTS)/6_final.gds: $(SIGNATURES)/gds
 
 # Timing ECO on the routed database, on its extracted parasitics. Its files are the ones
 # that sign-off reads; where nothing is left to fix they are copies of the final ones.
+# The database comes first, so that checks of the layout can start while its GDS is written.
 eco: $(RESULTS)/7_eco.gds
+eco-database: $(RESULTS)/7_eco.spef
 
-ECO_INPUTS := $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(ROUTE_HOOKS) flow/eco.tcl tools/tools.mk
-$(SIGNATURES)/7_eco: FORCE | $(RESULTS)/6_final.gds
+ECO_INPUTS := $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(ROUTE_HOOKS) flow/eco.tcl tools/tools.mk
+$(SIGNATURES)/7_eco: FORCE | $(RESULTS)/6_final.odb
 	$(call signature,$(ECO_INPUTS),)
 
-$(RESULTS)/7_eco.gds: $(SIGNATURES)/7_eco
+$(RESULTS)/7_eco.spef: $(SIGNATURES)/7_eco
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
-	if [ -f $(RESULTS)/7_eco.def ]; then $(call stream,7_eco); \
-	else for kind in odb def v spef gds; do cp $(RESULTS)/6_final.$$kind $(RESULTS)/7_eco.$$kind; done; fi
+	if [ ! -f $(RESULTS)/7_eco.spef ]; then \
+	for kind in odb def v spef; do cp $(RESULTS)/6_final.$$kind $(RESULTS)/7_eco.$$kind; done; fi
+
+$(SIGNATURES)/7_eco_gds: FORCE | $(RESULTS)/7_eco.spef
+	$(call signature,$(RESULTS)/7_eco.def flow/gds_pins.py flow/check_layers.py $(PLATFORM_DIR)/KLayout/asap7.lyt,)
+
+$(RESULTS)/7_eco.gds: $(SIGNATURES)/7_eco_gds
+	$(call stream,7_eco)
 
 # Picture of the layout that sign-off reads, from its DEF
 $(SIGNATURES)/route_picture: FORCE | $(RESULTS)/7_eco.gds
@@ -201,7 +217,7 @@ images: $(REPORTS)/3_place_layout.png $(REPORTS)/7_eco_floorplan.png
 	cp $(REPORTS)/7_eco_floorplan.png doc/images/routed_layout.png
 
 # Figures of every stage in one table
-stages: | $(RESULTS)/7_eco.gds $(RESULTS)/3_place.def
+stages: | $(RESULTS)/7_eco.gds $(REPORTS)/3_place_summary.rpt
 	$(PYTHON) flow/stage_table.py --reports $(REPORTS) --logs $(LOGS) --out $(REPORTS)/stages.rpt
 
 # Floorplan, scan and grid targets of a DEF: the placed one unless another is named

@@ -43,5 +43,3 @@ close $summary
 
 # Routability of the placement, on a copy
 check_routability -allow_congestion -report_file $reports/3_place_congestion.rpt
-
-write_def $::env(RESULTS_DIR)/3_place.def
