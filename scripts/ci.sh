@@ -30,16 +30,33 @@ step() {
     fi
 }
 
+# Start a step in the background; it notes the second at which it ended
+declare -A job_of started_at
+background() {
+    local name=$1
+    shift
+    echo "ci: $name: started beside the others"
+    started_at[$name]=$SECONDS
+    rm -f "$OUT/$name.ended"
+    ( "$@" > "$OUT/$name.log" 2>&1; status=$?; echo $SECONDS > "$OUT/$name.ended"; exit $status ) &
+    job_of[$name]=$!
+}
+
 # Wait for a step that ran in the background, count it
 collect() {
-    local name=$1 job=$2 started=$3
-    if wait "$job"; then
+    local name=$1
+    local status=0
+    wait "${job_of[$name]}" || status=$?
+    local ended
+    ended=$(cat "$OUT/$name.ended" 2>/dev/null || echo $SECONDS)
+    local took=$((ended - started_at[$name]))
+    if [ $status -eq 0 ]; then
         passed=$((passed + 1))
-        echo "ci: $name: passed in $((SECONDS - started)) s"
+        echo "ci: $name: passed in $took s, ended at $ended s"
     else
         failed=$((failed + 1))
         failures+=("$name")
-        echo "ci: $name: FAILED in $((SECONDS - started)) s, last lines of $OUT/$name.log:"
+        echo "ci: $name: FAILED in $took s, ended at $ended s, last lines of $OUT/$name.log:"
         tail -n 25 "$OUT/$name.log" | sed 's/^/    /'
     fi
 }
@@ -74,27 +91,18 @@ if [ $failed -ne 0 ]; then
 fi
 
 # Function checks on the RTL run beside the flow, on 4 of the 15 cores
-echo "ci: function: started beside the flow"
-function_started=$SECONDS
-signoff_step "$OUT/function.signoff.log" --only lock,design,bench,coverage,mutants -j 4 \
-    --out build/signoff/ci_function > "$OUT/function.log" 2>&1 &
-function_job=$!
+background function signoff_step "$OUT/function.signoff.log" --only lock,design,bench,coverage,mutants -j 4 \
+    --out build/signoff/ci_function
 
 # Flow at full size through placement and the placed DEF, on 8 cores
 step place make place
 
 # Constraints and taps on the placed design, beside the rest of the flow
-echo "ci: early: started beside the flow"
-early_started=$SECONDS
-signoff_step "$OUT/early.signoff.log" --early "$RESULTS/3_place.def" -j 4 \
-    --out build/signoff/ci_early > "$OUT/early.log" 2>&1 &
-early_job=$!
+background early signoff_step "$OUT/early.signoff.log" --early "$RESULTS/3_place.def" -j 4 \
+    --out build/signoff/ci_early
 
 # Placed timing and routability, on 2 cores beside the flow
-echo "ci: report: started beside the flow"
-report_started=$SECONDS
-make report REPORT_THREADS=2 > "$OUT/report.log" 2>&1 &
-report_job=$!
+background report make report REPORT_THREADS=2
 
 # Clock tree, routing with no overflow and no router violation, and the timing ECO
 step route make eco-database
@@ -105,22 +113,16 @@ step route make eco-database
 # design, with parasitics, those two checks took another 37 minutes. The routing check
 # works through its windows one after another on 4 threads for about 17 minutes, so it
 # starts first, in a run of its own, beside the six timing runs of the slack check.
-echo "ci: routing: started beside the checks"
-routing_started=$SECONDS
-signoff_step "$OUT/routing.signoff.log" --only routing -j 4 \
-    --out build/signoff/ci_routing > "$OUT/routing.log" 2>&1 &
-routing_job=$!
-echo "ci: layout: started beside the checks"
-layout_started=$SECONDS
-signoff_step "$OUT/layout.signoff.log" --only placement,macros,grid,slack -j 6 \
-    --out build/signoff/ci_layout > "$OUT/layout.log" 2>&1 &
-layout_job=$!
+background routing signoff_step "$OUT/routing.signoff.log" --only routing -j 4 \
+    --out build/signoff/ci_routing
+background layout signoff_step "$OUT/layout.signoff.log" --only placement,macros,grid,slack -j 6 \
+    --out build/signoff/ci_layout
 
 # GDS of the routed design, with no shape above M7
 step gds make eco
 
 # Floorplan, scan and grid targets of the placed and the routed design, and the layers of the GDS
-collect report $report_job $report_started
+collect report
 step floorplan make check
 step targets make check CHECK_DEF="$RESULTS/7_eco.def" CHECK_STAGE=final
 step layers make layers
@@ -136,16 +138,16 @@ step startup make startup
 step bound make bound
 
 # Collect the layout and routing checks
-collect layout $layout_job $layout_started
-collect routing $routing_job $routing_started
+collect layout
+collect routing
 
 # Collect the early sign-off
-collect early $early_job $early_started
+collect early
 
 # Collect the function checks
-collect function $function_job $function_started
+collect function
 
-echo "ci: logs in $OUT"
+echo "ci: logs in $OUT, done in $SECONDS s"
 if [ $failed -ne 0 ]; then
     echo "ci: failed: ${failures[*]}"
 fi
