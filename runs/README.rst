@@ -144,3 +144,12 @@ did not produce the figure. Each run has a record beside this file.
      - -
      - -
      - -
+   * - :doc:`ci_time` (CI dry run, 3808aab)
+     - 5bab2b9
+     - GDS, ECO (CI): 17 of 17 steps, 28.3 minutes
+     - +31.8 (sign-off slack check)
+     - 0.0
+     - +4.4 (sign-off slack check)
+     - 5 tracks
+     - 0
+     - 119,698 / 18,461

@@ -113,7 +113,9 @@ limits beside it, while the release run shared the machine::
 It took 47 minutes. The routing check, now a run of its own beside the
 placement, macro, grid and slack checks and the project's own checks, is the
 longest step after the flow; with a shared machine each step took longer than
-it would alone, so the aim of 30 minutes is not shown to be met.
+it would alone, so the aim of 30 minutes is not shown to be met. The CI
+changes after the release brought the dry run to 28.3 minutes on a quiet
+machine with the same routed layout (:doc:`ci_time`).
 
 Views
 -----

@@ -1,0 +1,73 @@
+CI on a full disk, and its run time
+===================================
+
+The CI run of commit ad3e947 failed with exit code 1 after 1,063 s. Every step
+from the route on failed, and the start-up and bound steps, which need no
+layout, failed in under a second. The function and early checks, which had
+started before, passed. Afterwards the disk had 4.7 GB free of about 130 GB,
+because earlier clones and scratch builds of this project filled 115 GB of it.
+The part of the CI output that was kept names the failed steps but not their
+errors, so a full disk is the likely cause rather than one that was seen. The
+scratch copies were deleted, which left 97 GB free.
+
+CI now starts with a ``disk`` step that stops the run when ``build/`` has less
+than 25 GB free (one run writes about 12 GB) and prints what it found. With
+``CI_DISK_GB=100000`` the same test printed ``build/ has 96 GB free, 100000 GB
+needed`` and exited 1.
+
+Run time
+--------
+
+The dry run of commit 64ebb19 took 47 minutes beside the release run. Its
+critical path was the flow with the GDS of the layout before the ECO, then
+sign-off's routing check on 2 cores for 1,469 s. The changes, none of which
+leaves a check out:
+
+* ``make place`` writes the placed DEF, so the early check starts at once, and
+  the placed timing report (18 s) runs beside the route.
+* The ECO no longer waits for a GDS of the layout before it, which nothing
+  reads. ``make eco-database`` writes the ECO's database, DEF, netlist and
+  SPEF. The routing, placement, macro, grid and slack checks start then, while
+  ``make eco`` streams the GDS.
+* The routing check gets ``-j 4``. It checks its eight windows one after
+  another, each on 4 threads, with ``-j 4`` as with ``-j 8``. Alone on the
+  release build, with ``-j 8``, it took 1,151 s.
+
+Dry run of commit 3808aab on a clean clone, with an empty home folder and the
+locked limits beside it, alone on the machine::
+
+    ci: place: passed in 218 s
+    ci: route: passed in 601 s
+    ci: gds: passed in 69 s
+    ci: report: passed in 18 s, ended at 236 s
+    ci: layout: passed in 688 s, ended at 1507 s
+    ci: routing: passed in 880 s, ended at 1699 s
+    ci: early: passed in 575 s, ended at 793 s
+    ci: function: passed in 842 s, ended at 842 s
+    ci: logs in build/ci, done in 1699 s
+    17 passed, 0 failed
+
+==================  ================  ================  ================
+Figure              64ebb19           3bb1f2a           3808aab
+==================  ================  ================  ================
+Other load          release run       routing check     none
+                    throughout        run, first 4.5
+                                      minutes
+Place               281 s             255 s             218 s
+Route               1,043 s (to both  670 s (to the     601 s (to the
+                    GDS)              ECO's database)   ECO's database)
+Routing check       1,469 s           1,049 s           880 s
+Whole run           47 min            32.9 min          28.3 min
+==================  ================  ================  ================
+
+The run of 3bb1f2a shared only its first 4.5 minutes with another run, yet
+each of its steps took 10 to 20% longer than the same step of 3808aab, and
+that spread is not explained. The critical path is now the place and route
+steps and the routing check, which is half of the run. One of the two dry
+runs met the aim of 30 minutes and the other missed it by 3 minutes, so the
+aim is met only on a quiet machine.
+
+The layout is unchanged: the routed DEF of 3808aab has the same checksum as
+that of release 1.0, and the GDS is equal record for record apart from its
+date stamps. The slack check read setup +31.8 ps and hold +4.4 ps, the
+figures of the release build.
