@@ -47,27 +47,29 @@ locked limits beside it, alone on the machine::
     ci: logs in build/ci, done in 1699 s
     17 passed, 0 failed
 
-==================  ================  ================  ================
-Figure              64ebb19           3bb1f2a           3808aab
-==================  ================  ================  ================
-Other load          release run       routing check     none
-                    throughout        run, first 4.5
-                                      minutes
-Place               281 s             255 s             218 s
-Route               1,043 s (to both  670 s (to the     601 s (to the
-                    GDS)              ECO's database)   ECO's database)
-Routing check       1,469 s           1,049 s           880 s
-Whole run           47 min            32.9 min          28.3 min
-==================  ================  ================  ================
+==================  ==============  ==============  ==============  ==============
+Figure              64ebb19         3bb1f2a         3808aab         765fb04
+==================  ==============  ==============  ==============  ==============
+Other load          release run     routing check   none            none
+                    throughout      run, first 4.5
+                                    minutes
+Place               281 s           255 s           218 s           221 s
+Route               1,043 s (to     670 s (to the   601 s (to the   510 s (to the
+                    both GDS)       ECO's           ECO's           ECO's
+                                    database)       database)       database)
+Routing check       1,469 s         1,049 s         880 s           1,033 s
+Whole run           47 min          32.9 min        28.3 min        29.4 min
+==================  ==============  ==============  ==============  ==============
 
 The run of 3bb1f2a shared only its first 4.5 minutes with another run, yet
-each of its steps took 10 to 20% longer than the same step of 3808aab, and
-that spread is not explained. The critical path is now the place and route
-steps and the routing check, which is half of the run. One of the two dry
-runs met the aim of 30 minutes and the other missed it by 3 minutes, so the
-aim is met only on a quiet machine.
+most of its steps took 10 to 20% longer than the same steps of 3808aab, and
+that spread is not explained. The runs of 3808aab and 765fb04 (which changed
+only documents) had the machine to themselves and met the aim of 30 minutes
+with 1.7 and 0.6 minutes to spare. The critical path is now the place and
+route steps and the routing check, which is more than half of the run, so the
+aim holds only on a quiet machine.
 
-The layout is unchanged: the routed DEF of 3808aab has the same checksum as
-that of release 1.0, and the GDS is equal record for record apart from its
-date stamps. The slack check read setup +31.8 ps and hold +4.4 ps, the
+The layout is unchanged: the routed DEF of 3808aab and of 765fb04 has the
+same checksum as that of release 1.0, and the GDS of 3808aab is equal to the
+release's record for record apart from its date stamps. The slack check read setup +31.8 ps and hold +4.4 ps, the
 figures of the release build.
