@@ -73,3 +73,18 @@ The layout is unchanged: the routed DEF of 3808aab and of 765fb04 has the
 same checksum as that of release 1.0, and the GDS of 3808aab is equal to the
 release's record for record apart from its date stamps. The slack check read setup +31.8 ps and hold +4.4 ps, the
 figures of the release build.
+
+make signoff after the change
+-----------------------------
+
+Since the Makefile's stages changed, ``make signoff`` ran again on a clean
+clone of commit c404201 with an empty home folder, alone on the machine. The
+flow took 845 s and the whole sign-off run 5,855 s::
+
+    SIGNOFF PASS bolan_sched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    7 passed, 0 failed
+
+Its routed DEF has release 1.0's checksum again, and its figures equal the
+release's: setup +31.8 ps, hold +4.4 ps, static IR drop 2.67% on VDD
+(18.7 mV), power 54.8 mW, 0 router violations, mutants 96.7%, lines 99.7% and
+branches 98.7% covered. runs/signoff.csv was not rewritten.
