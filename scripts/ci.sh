@@ -108,7 +108,7 @@ background report make report REPORT_THREADS=2
 step route make eco-database
 
 # Placement, macros, supplies, routing and slack of the routed design, beside the GDS and
-# the checks below; a failure passes only where signoff/pending lists it. Unconstrained
+# the checks below; a failure passes only where tb/pending lists it. Unconstrained
 # ends and exceptions that match nothing are judged by the early check: on the routed
 # design, with parasitics, those two checks took another 37 minutes. The routing check
 # works through its windows one after another on 4 threads for about 17 minutes, so it

@@ -43,7 +43,7 @@ record=()
 if [ "${RECORD:-0}" = 1 ]; then
     record=(--record)
 fi
-# Only SIGNOFF PASS passes this step; OPEN lists the misses in signoff/pending
+# Only SIGNOFF PASS passes this step; OPEN lists the misses in tb/pending
 full_run() {
     signoff run "$CONFIG" -j 4 --out "$SIGNOFF_OUT" "${record[@]}" || return 1
     grep -q '^SIGNOFF PASS' "$OUT/signoff.log"
