@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 if [ $# -lt 2 ]; then
-  echo "usage: $0 NAME N_ARRAYS [PATCH...]"
+  echo "usage: [TRIAL_BENCH=1] $0 NAME N_ARRAYS [PATCH...]"
   exit 2
 fi
 name=$1
@@ -32,6 +32,17 @@ for change in "$@"; do
   echo "trial: applying $change"
   patch -d "$trial/src" -p1 --forward --quiet < "$root/$change"
 done
+
+# Run the bench on the changed RTL, with vectors that the model writes at this count
+if [ "${TRIAL_BENCH:-0}" = 1 ]; then
+  echo "trial: bench, log in $trial/bench.log"
+  if ! (cd "$trial/src" && tb/run_bench.sh > "$trial/bench.log" 2>&1); then
+    tail -n 20 "$trial/bench.log"
+    echo "trial: bench failed"
+    exit 1
+  fi
+  tail -n 1 "$trial/bench.log"
+fi
 
 # Synthesize and count by unit
 echo "trial: synthesis, log in $trial/synth.log"
