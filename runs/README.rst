@@ -153,3 +153,13 @@ did not produce the figure. Each run has a record beside this file.
      - 5 tracks
      - 0
      - 119,698 / 18,461
+   * - :doc:`two_arrays` (N_ARRAYS = 2, trial synthesis and three recovery
+       attempts, cc86d26)
+     - 5bab2b9, and patches
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 119,296 / 19,695 (release RTL), 117,597 / 19,631 (best)
