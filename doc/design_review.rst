@@ -196,3 +196,66 @@ Second set of cases
        request is copied only on a fresh rising edge after the previous access
        ended; acknowledges follow the synchronized request.
      - Bench run ``cfg_reset`` (the sequence above, checked by read-back).
+
+Two-array derivative
+--------------------
+
+A derivative with two wavefront arrays was read against the requirements, the
+plan and the figures of release 1.0. The derivative stopped after its area
+recovery (run *Two arrays: trial synthesis and area recovery*), so only D1 has
+been tested. The others stay open with it, and only D3 applies to release 1.0
+as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 4 30 26
+
+   * - Item
+     - Failing case
+     - Sev.
+     - Fix or reason for none
+     - Covered by
+   * - D1
+     - Two arrays at about 115,000 to 118,600 cells exceed the one-level fit of
+       about 110,000. A split into levels would divide the 3% IR drop limit,
+       with 2.3 mV of flat margin.
+     - S
+     - Trial synthesis, then area recovery at the causes, with no hierarchy.
+       Three attempts left 117,597 cells at best, so ``N_ARRAYS`` stays 1 under
+       the requirements' rule.
+     - Run *Two arrays: trial synthesis and area recovery*: 119,296 cells for
+       the release RTL at two arrays, 117,597 after attempts 1 and 2.
+   * - D2
+     - The locked outline goal is release 1.0's, about 5 to 12% short of a 66%
+       outline at two arrays.
+     - S
+     - A new outline at two arrays, listed as pending until the limits take
+       it. Not made, because no two-array design was built.
+     - Pending: the goals check of a two-array release run. Release 1.0 meets
+       its own goal (30,244 um2 against 30,252).
+   * - D3
+     - The merge chose by weights that included edges to a backpressured
+       output and dropped them at cycle 12, issuing S where S + 8 was offered,
+       for one slot per onset. With one array the merge makes no choice, but a
+       base edge to such an output still keeps its input from the fill.
+     - M
+     - Count an edge to a masked output, or to one with ``eg_bp`` asserted since
+       the slot began, as weight zero in the sums, the choice and the fill,
+       in the model and the RTL together. Not made: release 1.0 keeps the
+       behaviour that the specification states.
+     - Pending: a bench case where the arrays differ on an output whose
+       ``eg_bp`` rises in cycle 2 and is held for 60 slots.
+   * - D4
+     - The two-diagonal budget assumed column lines of 155 um, and a legal core
+       at two arrays is about 160 um high.
+     - M
+     - Derive the budget again at the new height. Not made, because no
+       two-array outline was drawn.
+     - Pending: the placed run of a two-array outline.
+   * - D5
+     - CI scaled by cells takes about 35 minutes against its aim of 30.
+     - M
+     - Give routing and the routing check all of the machine's cores. Not
+       made at two arrays. At one array the last dry runs took 28.3 and 29.4
+       minutes (run *CI on a full disk, and its run time*).
+     - Pending: a timed CI run at two arrays.
