@@ -256,6 +256,7 @@ as well.
      - CI scaled by cells takes about 35 minutes against its aim of 30.
      - M
      - Give routing and the routing check all of the machine's cores. Not
-       made at two arrays. At one array the last dry runs took 28.3 and 29.4
-       minutes (run *CI on a full disk, and its run time*).
+       made at two arrays. At one array the dry runs took 28.3 and 29.4
+       minutes on the machine of release 1.0, and 14.4 minutes on the present
+       one (run *CI on a full disk, and its run time*).
      - Pending: a timed CI run at two arrays.

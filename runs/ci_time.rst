@@ -88,3 +88,24 @@ Its routed DEF has release 1.0's checksum again, and its figures equal the
 release's: setup +31.8 ps, hold +4.4 ps, static IR drop 2.67% on VDD
 (18.7 mV), power 54.8 mW, 0 router violations, mutants 96.7%, lines 99.7% and
 branches 98.7% covered. runs/signoff.csv was not rewritten.
+
+Dry run of c423c09
+------------------
+
+The dry run of commit c423c09 (documents, scripts and the pending list changed
+since c404201; RTL, constraints and flow unchanged) ran on a clean clone with an
+empty home folder, alone on the machine of this checkout, and passed 17 of 17
+steps in 861 s::
+
+    ci: place: passed in 98 s
+    ci: route: passed in 271 s
+    ci: layout: passed in 381 s, ended at 750 s
+    ci: routing: passed in 492 s, ended at 861 s
+    ci: function: passed in 533 s, ended at 533 s
+    ci: logs in build/ci, done in 861 s
+    17 passed, 0 failed
+
+The slack check read the figures of the release build (setup +31.8 ps, hold
++4.4 ps, cell area 18,461 um2). Each long step took about half the time that
+it took in the runs above, on another machine, so the aim of 30 minutes was
+met with 15 minutes to spare. The routing check is still the last step to end.
