@@ -284,3 +284,6 @@ include flow/views.mk
 
 # Release 1.1, the ECO of the merge change
 include eco/eco.mk
+
+# Release 1.2, the spare cells, and the metal-only trial
+include spares/spares.mk

@@ -714,3 +714,152 @@ Nets routed again      1,200 max the 64 flags' D nets, the lookup and block nets
 
 Fill cells are not counted. The clock tree, pins, pin order, outline and the
 placement of every start cell are held by the configuration's frozen table.
+
+
+Release 1.2 spare cells
+-----------------------
+
+Release 1.2 is release 1.1's signed-off layout with spare cells added, so that
+a later functional fix of about release 1.1's size can be made in M1 to M7 and
+their vias alone. Its function, RTL (``rtl/`` with the patches in ``eco/``),
+clock tree, scan chains and every start cell are release 1.1's.
+
+Spare set
+~~~~~~~~~
+
+A spare group is 18 RVT cells, every input tied low by the group's tie cell
+and every output open:
+
+==================  =====  ==========================================
+Cell                Count  Use
+==================  =====  ==========================================
+``INVx1``           4      inversions, as in release 1.1's change
+``BUFx2``           2      a buffer on a lengthened net
+``NAND2x1``         2      gated conditions
+``NOR2x1``          2      gated conditions
+``AND2x2``          2      release 1.1's kept-flag gate
+``OR2x2``           2      release 1.1's used-flag gate
+``AOI22x1``         1      a mux, with an ``OAI22x1`` or an inverter
+``OAI22x1``         1      a mux
+``XOR2x1``          1      a parity bit
+``TIELOx1``         1      drives the group's tie net
+==================  =====  ==========================================
+
+One group is 1.531 um2 of cells on 5.67 um of row. Every spare cell and every
+tie net is ``dont_touch``, so that no repair or fill step takes them; the
+metal-only stage clears ``dont_touch`` on each spare that it takes, and on that
+spare's tie net.
+
+The group holds no flop. A spare flop would stand outside the 16 chains, so
+the own check that every flop is on a chain would fail, sign-off's frozen
+clock tree would count it as an added sink, and once used it would be
+unscanned and need its clock pin moved onto a ``sched_clk`` leaf, where hold
+has a few picoseconds to spare. **A change that needs a new register stays a
+base-layer ECO**, as release 1.1 was; the spares serve changes of
+combinational logic only.
+
+Lattices
+~~~~~~~~
+
+The groups stand on two square lattices over the rows, each centred on the
+core; ``spares/spare_plan.py`` sets them out from the layout and writes the
+points that the stage uses. A point over a memory moves to the nearest row
+within half a pitch (the west port strip and the channels keep their groups),
+and is dropped where another point of its lattice lies within half a pitch.
+
+- The dense lattice covers the region within 15 um of the merge's kept, used,
+  issue and grant registers (``u_merge.kept``, ``u_merge.used``,
+  ``u_merge.issue_valid``, ``u_merge.issue_output``,
+  ``u_merge.ig_gnt_valid``, ``u_merge.ig_gnt_output``) and of the register
+  file (every ``u_csr`` flop), found from those registers' places, point by
+  point, and not as their bounding box: the grant registers stand in the west
+  port strip and the issue registers along the grid's east side. Its pitch is
+  set by the bar that the region within 15 um of the kept and used flags holds
+  at least three times release 1.1's change, 96 AND2, 96 OR2 and 51 inverters:
+  with two AND2 and two OR2 a group that is at least 48 groups. At 10 um the
+  region holds 44 groups and at 9.5 um exactly 48, so the pitch is 9 um, with
+  57 groups there.
+- The base lattice covers the rest at 13.5 um, the widest pitch that keeps
+  every register within 10 um of a point (14 um leaves two registers at
+  10.2 um, 13.5 um leaves none beyond 9.8 um).
+
+Derived by ``make spare-plan`` from release 1.1's final DEF
+(``8_merge_eco.def``, 119,779 cells; run *Spare plan*):
+
+=====================================  ======  =====  ========
+Region                                 Pitch   Groups Cells
+=====================================  ======  =====  ========
+Within 15 um of the kept and used      9 um    57     1,026
+flags
+Rest of the region within 15 um of     9 um    154    2,772
+the issue, grant and register-file
+registers
+Rest of the core                       13.5 um 74     1,332
+Total                                          285    5,130
+=====================================  ======  =====  ========
+
+The 5,130 cells are 436.3 um2, 6.2% of the 7,030 um2 of fill in release 1.1's
+layout and 1.7% of the 25,679 um2 of rows; they add 4.3% to the cell count.
+Within 15 um of the flags the plan holds 114 AND2, 114 OR2 and 228 inverters.
+
+Stage
+~~~~~
+
+``make spare-layout`` runs ``spares/spare_stage.tcl`` on release 1.1's final
+routed database (``8_merge_eco.odb``) and writes ``9_spares`` (database, DEF,
+netlist, parasitics; ``make spare-gds`` the GDS). Release 1.0's and 1.1's
+files stay as they are. Each group's cells go, the widest first, into the
+nearest runs of fill to the group's lattice point, and only the fill cells
+that a spare covers are taken out, so no start cell moves. The tie nets are
+routed by incremental global routing and then detailed routing, which must
+leave no violation; the gaps are filled again. ``make spare-record`` counts
+the spares by type and region from the DEF, the groups whose centre lies
+within 15 um of the kept and used flags (bar: 48) and the reach of every
+register to the nearest group, and draws the layout with the groups marked.
+
+Targets of the spare stage, goals of ``signoff/bolan_sched_spares.toml``:
+
+=====================  ==========  ================================================
+Figure                 Target      Derivation
+=====================  ==========  ================================================
+Cells added            5,130 max   285 groups of 18 cells
+Cells removed          0           only fill is taken out, and fill is not counted
+Start cells moved      0           only spares are placed
+Start cells resized    0           nothing is repaired
+Nets routed again      30,000 max  the 285 tie nets, which are new, and the
+                                   neighbours whose wires the detailed router
+                                   moves for pin access: release 1.1's ECO moved
+                                   584 neighbours for its 226 routed pins (2.6 a
+                                   pin), and a group has 33 routed pins (32 inputs
+                                   and the tie output), so 285 x 33 x 2.6 = 24,450
+                                   neighbours and the tie nets, about 24,700, with
+                                   a fifth more for the spread of that rate
+=====================  ==========  ================================================
+
+Timing, hold, IR drop, straps, layers, the threshold mix, scan shift, the
+bound and the outline hold as in release 1.1. Ports, pins, pin order, outline,
+clock tree and the placement of every start cell are held by the frozen table
+of the sign-off configuration, against release 1.1's final DEF.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+``spares/metal_eco.tcl`` makes a functional change from the spares alone. It
+finds the unused spares by query (cells whose every input is on a net driven
+by a tie cell and whose outputs are open), and for each gate that the change
+needs takes the nearest unused spare of that kind, clears its
+``dont_touch`` and its tie net's, moves its inputs from the tie net to the
+functional nets and its output to the pin that it feeds, and routes again only
+the changed nets (incremental global route, detailed route with no
+violation). No cell is added, removed, moved or resized, and the fill stays,
+so the base layers are unchanged; the stage stops with an error otherwise.
+
+It is tried on release 1.1's own change: ``make trial-spares`` runs the spare
+stage, with the same plan, on release 1.0's final database (``7_eco.odb``,
+giving ``8_trial_spares``), and ``make trial-metal`` makes release 1.1's merge
+change on it from spares (``9_trial_metal``), finding the nets by function as
+release 1.1's ECO does. The trial is judged by the sign-off configuration
+``signoff/bolan_sched_metal_trial.toml`` (frozen base layers against the
+spared release 1.0 layout, equivalence with the patched synthesis, setup and
+hold at SS and FF, routing, LVS and DRC, and DRC again with three further
+seeds). It is a run record, not a release.
