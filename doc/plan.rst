@@ -762,10 +762,10 @@ Lattices
 ~~~~~~~~
 
 The groups stand on two square lattices over the rows, each centred on the
-core; ``spares/spare_plan.py`` sets them out from the layout and writes the
-points that the stage uses. A point over a memory moves to the nearest row
-within half a pitch (the west port strip and the channels keep their groups),
-and is dropped where another point of its lattice lies within half a pitch.
+core; ``spares/spare_plan.py`` sets them out from the layout and places every
+spare cell in the fill. A point over a memory moves to the nearest row within
+half a pitch (the west port strip and the channels keep their groups), and is
+dropped where another point of its lattice lies within half a pitch.
 
 - The dense lattice covers the region within 15 um of the merge's kept, used,
   issue and grant registers (``u_merge.kept``, ``u_merge.used``,
@@ -779,9 +779,25 @@ and is dropped where another point of its lattice lies within half a pitch.
   with two AND2 and two OR2 a group that is at least 48 groups. At 10 um the
   region holds 44 groups and at 9.5 um exactly 48, so the pitch is 9 um, with
   57 groups there.
-- The base lattice covers the rest at 13.5 um, the widest pitch that keeps
-  every register within 10 um of a point (14 um leaves two registers at
-  10.2 um, 13.5 um leaves none beyond 9.8 um).
+- The base lattice covers the rest at 12 um. A square lattice of pitch p
+  leaves a register at most p / 1.41 from a point, and a group's anchor may
+  stand up to 3 um from its point (below), so 14 um is too wide: with the
+  anchors, 13.5 um left one register 10.18 um from every group and 12 um
+  leaves none beyond 9.60 um.
+
+Each group's cells go into the fill around an anchor: the nearest place to the
+lattice point, within 3 um of it (on a grid of four rows), at which every cell
+of the group, the widest first, finds a run of fill within 3 um of the anchor.
+Where no such place exists the anchor is the lattice point itself and the
+cells go to the nearest fill that is wide enough, however far. The first plan
+(285 groups at 14 and 9 um pitches, each cell put into the nearest fill to the
+lattice point without an anchor) was run once by the stage, on the working
+build: it left 1,151 cells more than 3 um from their point and some 30 um
+away, in the crowded grid, the merge and the west port strip, and 526
+registers more than 10 um from a group's centre. That run led to the anchors
+and the 12 um base pitch; its cells-added target (5,130) and nets-routed
+target (30,000) were replaced by the ones below, derived in the same way,
+before the stage ran again. No sign-off check ran on the first run's layout.
 
 Derived by ``make spare-plan`` from release 1.1's final DEF
 (``8_merge_eco.def``, 119,779 cells; run *Spare plan*):
@@ -794,13 +810,17 @@ flags
 Rest of the region within 15 um of     9 um    154    2,772
 the issue, grant and register-file
 registers
-Rest of the core                       13.5 um 74     1,332
-Total                                          285    5,130
+Rest of the core                       12 um   86     1,548
+Total                                          297    5,346
 =====================================  ======  =====  ========
 
-The 5,130 cells are 436.3 um2, 6.2% of the 7,030 um2 of fill in release 1.1's
-layout and 1.7% of the 25,679 um2 of rows; they add 4.3% to the cell count.
+The 5,346 cells are 454.7 um2, 6.5% of the 7,030 um2 of fill in release 1.1's
+layout and 1.8% of the 25,679 um2 of rows; they add 4.5% to the cell count.
 Within 15 um of the flags the plan holds 114 AND2, 114 OR2 and 228 inverters.
+Anchors stand at most 2.41 um from their lattice point. In 68 groups, where
+the fill is scarce, some cells stand more than 3 um from the anchor, up to
+23.7 um: those spares are usable but not clustered, and the record counts a
+group near the flags by the centre of its cells, not by its lattice point.
 
 Stage
 ~~~~~
@@ -808,31 +828,32 @@ Stage
 ``make spare-layout`` runs ``spares/spare_stage.tcl`` on release 1.1's final
 routed database (``8_merge_eco.odb``) and writes ``9_spares`` (database, DEF,
 netlist, parasitics; ``make spare-gds`` the GDS). Release 1.0's and 1.1's
-files stay as they are. Each group's cells go, the widest first, into the
-nearest runs of fill to the group's lattice point, and only the fill cells
-that a spare covers are taken out, so no start cell moves. The tie nets are
-routed by incremental global routing and then detailed routing, which must
-leave no violation; the gaps are filled again. ``make spare-record`` counts
-the spares by type and region from the DEF, the groups whose centre lies
-within 15 um of the kept and used flags (bar: 48) and the reach of every
-register to the nearest group, and draws the layout with the groups marked.
+files stay as they are. Each cell goes into the run of fill that holds the
+plan's place for it, and only the fill cells that it covers are taken out, so
+no start cell moves; the stage counts any cell that had to stand elsewhere.
+The tie nets are routed by incremental global routing and then detailed
+routing, which must leave no violation; the gaps are filled again. ``make
+spare-record`` counts the spares by type and region from the DEF, the groups
+whose centre lies within 15 um of the kept and used flags (bar: 48) and the
+reach of every register to the nearest group centre, and draws the layout with
+the groups marked.
 
 Targets of the spare stage, goals of ``signoff/bolan_sched_spares.toml``:
 
 =====================  ==========  ================================================
 Figure                 Target      Derivation
 =====================  ==========  ================================================
-Cells added            5,130 max   285 groups of 18 cells
+Cells added            5,346 max   297 groups of 18 cells
 Cells removed          0           only fill is taken out, and fill is not counted
 Start cells moved      0           only spares are placed
 Start cells resized    0           nothing is repaired
-Nets routed again      30,000 max  the 285 tie nets, which are new, and the
+Nets routed again      31,000 max  the 297 tie nets, which are new, and the
                                    neighbours whose wires the detailed router
                                    moves for pin access: release 1.1's ECO moved
                                    584 neighbours for its 226 routed pins (2.6 a
                                    pin), and a group has 33 routed pins (32 inputs
-                                   and the tie output), so 285 x 33 x 2.6 = 24,450
-                                   neighbours and the tie nets, about 24,700, with
+                                   and the tie output), so 297 x 33 x 2.6 = 25,480
+                                   neighbours and the tie nets, about 25,800, with
                                    a fifth more for the spread of that rate
 =====================  ==========  ================================================
 

@@ -18,7 +18,7 @@ reason = "release 1.2 adds spare groups to release 1.1's routed database for lat
 # Spare stage targets of the specification
 [[goal]]
 figure = "cells_added"
-max = 5130
+max = 5346
 
 [[goal]]
 figure = "cells_removed"
@@ -34,7 +34,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 30000
+max = 31000
 
 # Kit trimmed to M7 at build time
 [platform]

@@ -18,6 +18,7 @@ usage: spare_plan.py --def LAYOUT.def --lef LEF... --base-pitch UM --dense-pitch
                      --out PLAN.tcl --report PLAN.rpt
 """
 import argparse
+import bisect
 import math
 import re
 import sys
@@ -84,6 +85,92 @@ class Points:
         return best
 
 
+class Fill:
+    """Runs of abutting fill cells by row, in database units, from which cells are cut"""
+
+    def __init__(self, cells, site, row_height):
+        self.site = site
+        self.row_height = row_height
+        self.runs = {}
+        for y, pieces in cells.items():
+            runs = []
+            for x0, x1 in sorted(pieces):
+                if runs and runs[-1][1] == x0:
+                    runs[-1][1] = x1
+                else:
+                    runs.append([x0, x1])
+            self.runs[y] = [tuple(run) for run in runs]
+        self.rows = sorted(self.runs)
+
+    def place(self, ax, ay, cells, reach, overlay):
+        """Each cell, widest first, at the nearest fitting place to the anchor; the
+        places and the farthest cell centre, or None where a cell finds no room"""
+        places, worst = [], 0
+        for name, k, width in cells:
+            best = None
+            low = bisect.bisect_left(self.rows, ay - reach - self.row_height)
+            high = bisect.bisect_right(self.rows, ay + reach)
+            for y in self.rows[low:high]:
+                runs = overlay.get(y, self.runs[y])
+                for x0, x1 in runs[bisect.bisect_left(runs, ax - reach, key=lambda run: run[1]):]:
+                    if x0 > ax + reach:
+                        break
+                    if x1 - x0 < width:
+                        continue
+                    x = min(max(ax - width // 2, x0), x1 - width)
+                    x = x0 + (x - x0) // self.site * self.site
+                    distance = math.hypot(x + width / 2 - ax, y + self.row_height / 2 - ay)
+                    if best is None or distance < best[0]:
+                        best = (distance, x, y)
+            if best is None:
+                return None, None
+            distance, x, y = best
+            worst = max(worst, distance)
+            places.append((name, k, width, x, y))
+            runs = overlay.get(y, self.runs[y])
+            split = []
+            for x0, x1 in runs:
+                if x0 <= x and x + width <= x1:
+                    split += [piece for piece in ((x0, x), (x + width, x1)) if piece[1] > piece[0]]
+                else:
+                    split.append((x0, x1))
+            overlay[y] = split
+        return places, worst
+
+    def best_anchor(self, lx, ly, cells, radius, spread):
+        """The nearest anchor to the lattice point, within radius, whose cells all lie
+        within spread of it, else the lattice point itself; with the places"""
+        step = 4 * self.row_height
+        candidates = []
+        span = radius // step
+        for i in range(-span, span + 1):
+            for j in range(-span, span + 1):
+                if math.hypot(i * step, j * step) <= radius:
+                    candidates.append((math.hypot(i, j), lx + i * step, ly + j * step))
+        candidates.sort()
+        for _, ax, ay in candidates:
+            places, worst = self.place(ax, ay, cells, 2 * spread, {})
+            if places is not None and worst <= spread:
+                return (ax, ay), places, worst
+        # Where no anchor keeps the cells that near, the group stays on its lattice point
+        # and its cells go as near to it as the fill allows
+        for reach in (4 * spread, 8 * spread, 16 * spread):
+            places, worst = self.place(lx, ly, cells, reach, {})
+            if places is not None:
+                return (lx, ly), places, worst
+        return None, None, None
+
+    def commit(self, places):
+        for name, k, width, x, y in places:
+            split = []
+            for x0, x1 in self.runs[y]:
+                if x0 <= x and x + width <= x1:
+                    split += [piece for piece in ((x0, x), (x + width, x1)) if piece[1] > piece[0]]
+                else:
+                    split.append((x0, x1))
+            self.runs[y] = split
+
+
 def main():
     parser = argparse.ArgumentParser(description="Lattice points of the spare groups on a routed layout.")
     parser.add_argument("--def", dest="def_file", type=Path, required=True)
@@ -93,6 +180,8 @@ def main():
     parser.add_argument("--reach", type=float, default=15.0, help="um around the named registers")
     parser.add_argument("--flag-groups", type=int, default=48, help="groups needed near the kept and used flags")
     parser.add_argument("--register-reach", type=float, default=10.0, help="um from any register to a point")
+    parser.add_argument("--anchor-reach", type=float, default=3.0, help="um from a lattice point to its anchor")
+    parser.add_argument("--spread", type=float, default=3.0, help="um from a group's anchor to its cells")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--report", type=Path, required=True)
     args = parser.parse_args()
@@ -129,12 +218,14 @@ def main():
     registers = []
     named = {group: [] for group in NAMED}
     fill_area = 0.0
+    fill_cells = {}
     for name, master, x, y, orient in components:
         if master not in sizes:
             fail(f"no LEF size for {master} of {name}")
         width, height = sizes[master]
         if classes.get(master, "") == "CORE SPACER":
             fill_area += width * height
+            fill_cells.setdefault(y, []).append((x, x + round(width * units)))
             continue
         if not is_register(master):
             continue
@@ -196,6 +287,28 @@ def main():
             groups.append((x, y, "base"))
     counts = {region: sum(1 for g in groups if g[2] == region) for region in ("flags", "merge", "base")}
 
+    # Each group's cells in the fill around an anchor near its lattice point
+    site = round(min(sizes[s_[0]][0] for s_ in rows) * units)
+    fill = Fill(fill_cells, site, round(row_height * units))
+    cells = []
+    for master, count in GROUP:
+        name = master + SUFFIX
+        if name not in sizes:
+            fail(f"no LEF size for {name}")
+        cells += [(name, k, round(sizes[name][0] * units)) for k in range(count)]
+    cells.sort(key=lambda cell: (-cell[2], cell[0], cell[1]))
+    placed = []
+    spread = []
+    for index, (x, y, region) in enumerate(groups):
+        anchor, places, worst = fill.best_anchor(round(x * units), round(y * units), cells,
+                                                 round(args.anchor_reach * units), round(args.spread * units))
+        if anchor is None:
+            fail(f"no room in the fill for group {index} near ({x:.2f}, {y:.2f})")
+        fill.commit(places)
+        placed.append((index, region, round(x * units), round(y * units), anchor, places))
+        spread.append((worst / units, math.hypot(anchor[0] - x * units, anchor[1] - y * units) / units))
+    groups = [((a[0] + 0.0) / units, (a[1] + 0.0) / units, region) for index, region, lx, ly, a, places in placed]
+
     # Reach of every register to its nearest point
     points = Points([(g[0], g[1]) for g in groups], 4.0)
     reaches = []
@@ -228,6 +341,9 @@ def main():
         f"register reach to the nearest point: max {max(reaches):.2f} um,"
         f" {far} registers beyond {args.register_reach} um",
         "group: " + ", ".join(f"{count} {master}" for master, count in GROUP),
+        f"anchors: at most {max(a for _, a in spread):.2f} um from their lattice point;"
+        f" cell centres at most {max(w for w, _ in spread):.2f} um from their anchor,"
+        f" {sum(1 for w, _ in spread if w > args.spread)} groups beyond {args.spread} um",
     ]
     verdict = []
     if counts["flags"] < args.flag_groups:
@@ -247,8 +363,13 @@ def main():
         for master, count in GROUP:
             f.write(f"  {{{master}{SUFFIX} {count}}}\n")
         f.write("}\nset spare_groups {\n")
-        for index, (x, y, region) in enumerate(groups):
-            f.write(f"  {{{index} {region} {round(x * units)} {round(y * units)}}}\n")
+        for index, region, lx, ly, anchor, places in placed:
+            f.write(f"  {{{index} {region} {lx} {ly} {anchor[0]} {anchor[1]}}}\n")
+        f.write("}\n# group index, master, copy, lower left corner of the cell in database units\n")
+        f.write("set spare_places {\n")
+        for index, region, lx, ly, anchor, places in placed:
+            for name, k, width, x, y in places:
+                f.write(f"  {{{index} {name} {k} {x} {y}}}\n")
         f.write("}\n")
     sys.exit(1 if verdict else 0)
 

@@ -47,8 +47,8 @@ def read_plan(path):
     body = re.search(r"set spare_groups \{(.*?)\n\}", text, re.S)
     if not body:
         fail(f"no spare_groups in {path}")
-    for index, region, x, y in re.findall(r"\{(\d+) (\w+) (-?\d+) (-?\d+)\}", body.group(1)):
-        groups[int(index)] = (region, int(x), int(y))
+    for index, region, x, y, ax, ay in re.findall(r"\{(\d+) (\w+) (-?\d+) (-?\d+) (-?\d+) (-?\d+)\}", body.group(1)):
+        groups[int(index)] = (region, int(ax), int(ay))
     if not groups:
         fail(f"no group in {path}")
     return groups
@@ -141,7 +141,7 @@ def main():
     lines.append(f"within {args.reach} um of the kept and used flags: {near_groups} groups (bar {args.flag_groups}),"
                  f" AND2x2 {near.get('AND2x2', 0)} (3 x 32 = 96), OR2x2 {near.get('OR2x2', 0)} (96),"
                  f" INVx1 {near.get('INVx1', 0)} (3 x 17 = 51)")
-    lines.append(f"cell centres from their lattice point: max {worst_cell:.2f} um, {beyond} cells beyond 3 um;"
+    lines.append(f"cell centres from their group's anchor: max {worst_cell:.2f} um, {beyond} cells beyond 3 um;"
                  f" group centres max {worst_group:.2f} um")
     lines.append(f"register reach to the nearest group centre: max {max(reaches):.2f} um,"
                  f" {far} of {len(registers)} registers beyond {args.register_reach} um")

@@ -68,7 +68,8 @@ unset fill_cells
 set fill_rows [lsort -integer [dict keys $fill_runs]]
 
 # Place a cell in the nearest run of fill that is wide enough, searching rows outward
-# from the target, and take out only the fill cells that it covers; no other cell moves
+# from the target, and take out only the fill cells that it covers; no other cell moves.
+# At the plan's place the run is found at once.
 set fill_removed 0
 proc place_in_fill {inst target_x target_y} {
     global fill_runs fill_rows row_orient site_width fill_removed dbu
@@ -131,32 +132,24 @@ proc place_in_fill {inst target_x target_y} {
 # Incremental global routing follows every edit from here on
 global_route -start_incremental
 
-# Each group: its tie cell first, then the gates, the widest first, every input on the
-# group's tie net, every output open, each cell and the tie net dont_touch
+# Each group: a tie cell and its gates, each at the place that the plan gives it in the
+# fill, every input on the group's tie net and every output open
+set places {}
+foreach place $spare_places {
+    lassign $place index master k x y
+    dict set places "$index $master $k" [list $x $y]
+}
 set added {}
 set tie_nets {}
 set by_type {}
-set worst_offset 0.0
-set beyond 0
-set order [lsort -decreasing -integer -index 1 [lmap cell $spare_group_cells {
-    list [lindex $cell 0] [[$db findMaster [lindex $cell 0]] getWidth] [lindex $cell 1]}]]
+set off_plan 0
 foreach group $spare_groups {
-    lassign $group index region x y
+    lassign $group index region lattice_x lattice_y anchor_x anchor_y
     set prefix [format "spare_g%03d" $index]
-    set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
-    if {$tie_master eq "NULL"} {
-        error "spares: no cell TIELOx1_ASAP7_75t_R"
-    }
     set net [odb::dbNet_create $block ${prefix}_tie]
     lappend tie_nets $net
-    set tie [odb::dbInst_create $block $tie_master ${prefix}_tielo]
-    [$tie findITerm L] connect $net
-    set cells [list $tie]
-    foreach entry $order {
-        lassign $entry master_name width count
-        if {$master_name eq "TIELOx1_ASAP7_75t_R"} {
-            continue
-        }
+    foreach cell $spare_group_cells {
+        lassign $cell master_name count
         set master [$db findMaster $master_name]
         if {$master eq "NULL"} {
             error "spares: no cell $master_name"
@@ -169,26 +162,26 @@ foreach group $spare_groups {
                 if {[$mterm getSigType] in {POWER GROUND}} {
                     continue
                 }
-                if {[$mterm getIoType] eq "INPUT"} {
+                if {[$mterm getIoType] eq "INPUT" || $kind eq "tielox1"} {
                     $iterm connect $net
                 }
             }
-            lappend cells $inst
+            if {![dict exists $places "$index $master_name $k"]} {
+                error "spares: the plan gives no place for $master_name $k of group $index"
+            }
+            lassign [dict get $places "$index $master_name $k"] x y
+            set width [$master getWidth]
+            set offset [place_in_fill $inst [expr {$x + $width / 2}] [expr {$y + [$master getHeight] / 2}]]
+            if {[lindex [$inst getLocation] 0] != $x || [lindex [$inst getLocation] 1] != $y} {
+                incr off_plan
+            }
+            dict incr by_type $master_name
+            lappend added $inst
         }
-    }
-    foreach inst $cells {
-        set offset [expr {[place_in_fill $inst $x $y] / $dbu}]
-        set worst_offset [expr {max($worst_offset, $offset)}]
-        if {$offset > 3.0} {
-            incr beyond
-        }
-        dict incr by_type [[$inst getMaster] getName]
-        lappend added $inst
     }
 }
 puts "spares: [llength $added] cells added in [llength $spare_groups] groups, $fill_removed fill cells taken out"
-puts [format "spares: cell centres lie at most %.2f um from their lattice point, %d beyond 3 um" \
-    $worst_offset $beyond]
+puts "spares: $off_plan cells stand elsewhere than the plan's place, for want of fill there"
 dict for {master count} $by_type {
     puts "spares: $master $count"
 }

@@ -4,8 +4,10 @@ SPARE_BUILD := build/spares
 SPARE_LEFS = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_32x46.lef
 
 # Lattice pitches of the specification (section Release 1.2 spare cells)
-SPARE_BASE_PITCH := 13.5
+SPARE_BASE_PITCH := 12
 SPARE_DENSE_PITCH := 9
+SPARE_ANCHOR_REACH := 3
+SPARE_SPREAD := 3
 
 .PHONY: spare-plan spare-layout spare-gds spare-record spare-images
 
@@ -14,12 +16,13 @@ SPARE_PLAN := $(SPARE_BUILD)/spare_plan.tcl
 spare-plan: $(SPARE_PLAN)
 
 $(SIGNATURES)/spare_plan: FORCE | $(ECO_RESULTS)/$(ECO_STEM).spef
-	$(call signature,$(ECO_RESULTS)/$(ECO_STEM).def spares/spare_plan.py flow/floorplan_picture.py,$(SPARE_BASE_PITCH) $(SPARE_DENSE_PITCH))
+	$(call signature,$(ECO_RESULTS)/$(ECO_STEM).def spares/spare_plan.py flow/floorplan_picture.py,$(SPARE_BASE_PITCH) $(SPARE_DENSE_PITCH) $(SPARE_ANCHOR_REACH) $(SPARE_SPREAD))
 
 $(SPARE_PLAN): $(SIGNATURES)/spare_plan
 	@mkdir -p $(SPARE_BUILD)
 	$(PYTHON) spares/spare_plan.py --def $(ECO_RESULTS)/$(ECO_STEM).def --lef $(SPARE_LEFS) \
 		--base-pitch $(SPARE_BASE_PITCH) --dense-pitch $(SPARE_DENSE_PITCH) \
+		--anchor-reach $(SPARE_ANCHOR_REACH) --spread $(SPARE_SPREAD) \
 		--out $(SPARE_PLAN).new --report $(SPARE_BUILD)/spare_plan.rpt
 	mv $(SPARE_PLAN).new $(SPARE_PLAN)
 
