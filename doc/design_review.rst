@@ -310,3 +310,65 @@ ordinary slots, ``eg_bp`` edges at each cycle, and the ECO's sign-off checks.
        each used flag and the existing lookup to an AND at each kept flag.
      - The ECO's timing: setup and hold of the new paths at SS and FF in run
        *Release 1.1*.
+
+Spare cells (release 1.2)
+-------------------------
+
+The release 1.2 plan for spare cells was read against the requirements, the
+plan, sign-off's notes and release 1.1's layout record, through the spare
+stage, its sign-off, spare flops and the metal-only trial.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 4 30 26
+
+   * - Item
+     - Failing case
+     - Sev.
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - A flop in each spare group puts 130 to 390 flops outside the 16 chains:
+       the own check that every flop is on a chain fails, sign-off's frozen
+       clock tree counts added sinks, and a spare flop put to use later is
+       unscanned and needs its clock moved onto a ``sched_clk`` leaf, an
+       unbalanced sink where hold has 4.4 ps to spare.
+     - S
+     - The spare group holds no flop; a change that needs a register stays a
+       base-layer ECO, and the specification says so (section Release 1.2
+       spare cells).
+     - The own scan check (every flop on a chain, shift through all 16
+       chains) and sign-off's frozen clock tree on the spared layout, in run
+       *Release 1.2*.
+   * - S2
+     - The spare count did not follow from the pitches: 2% of the cells is
+       about 133 groups, which the 14 um lattice alone needs; a half-pitch
+       lattice over the merge's bounding box adds about 386 groups, and a
+       count held at 2% leaves only about 36 groups near the kept and used
+       flags, 72 AND2 against the 96 that three times release 1.1's change
+       needs.
+     - S
+     - The dense lattice covers the region within 15 um of the named
+       registers, found point by point from their places; its pitch (9 um) is
+       set by the bar of 48 groups near the flags, and the total (297 groups,
+       5,346 cells) is what the two lattices give, derived in the
+       specification before the stage ran with it.
+     - The plan's count by region (run *Spare plan*), the stage's record by
+       the centres of the placed groups, and the metal-only trial (run
+       *Metal-only trial*).
+   * - S3
+     - OpenROAD refuses to change a ``dont_touch`` instance's connections, so
+       the metal-only stage would stop at its first spare.
+     - M
+     - The stage clears ``dont_touch`` on each spare that it takes, and on
+       that spare's tie net, and its record says so.
+     - The metal-only trial: 81 spares taken and reconnected (run
+       *Metal-only trial*).
+   * - S4
+     - On ASAP7 sign-off's DRC draws a fifth of the die's 10 um windows, so
+       the trial's new wiring may not be in the sample, as release 1.1's new
+       cells were not.
+     - M
+     - The trial's DRC runs again with three further seeds, and its record
+       lists the windows that hold a changed net, drawn and never drawn.
+     - The trial's DRC with seeds 0 to 3 (run *Metal-only trial*).

@@ -7,8 +7,9 @@ VIEW_FILES := $(addprefix $(VIEWS)/bolan_sched,.gds .lef _slow.lib _fast.lib .v 
 .PHONY: views views-check
 views: $(VIEWS)/manifest.txt
 
-# Views of release 1.1, the merge ECO's database; VIEWS_STEM=7_eco gives release 1.0's
-VIEWS_STEM ?= 8_merge_eco
+# Views of release 1.2, the spared database; VIEWS_STEM=8_merge_eco gives release 1.1's and
+# VIEWS_STEM=7_eco release 1.0's
+VIEWS_STEM ?= 9_spares
 
 # Rebuild the views when the database or their scripts change
 VIEWS_INPUTS := $(foreach kind,odb v spef gds def,$(RESULTS)/$(VIEWS_STEM).$(kind)) $(ROUTE_HOOKS) flow/config.mk \
@@ -40,7 +41,7 @@ $(VIEWS)/manifest.txt: $(SIGNATURES)/views
 # The target reads what is there and builds nothing. Its flat timing runs four sessions
 # side by side, on one thread each.
 VIEWS_CHECK := $(VIEWS)/check
-VIEWS_CONFIG ?= signoff/bolan_sched_eco.toml
+VIEWS_CONFIG ?= signoff/bolan_sched_spares.toml
 VIEWS_TIMEOUT ?= 1800
 views-check:
 	rm -rf $(VIEWS_CHECK)

@@ -6,6 +6,8 @@ cd "$(dirname "$0")/.."
 
 CONFIG=signoff/bolan_sched.toml
 ECO_CONFIG=signoff/bolan_sched_eco.toml
+SPARES_CONFIG=signoff/bolan_sched_spares.toml
+TRIAL_CONFIG=signoff/bolan_sched_metal_trial.toml
 RESULTS=build/flow/orfs/results/asap7/bolan_sched/base
 OUT=build/ci
 mkdir -p "$OUT"
@@ -130,6 +132,12 @@ step gds make eco
 # Release 1.1: the patched RTL's synthesis and the ECO on release 1.0's database
 step eco make eco-synth eco-layout eco-gds
 
+# Release 1.2: the spare stage on release 1.1's database, with its record; and the
+# metal-only trial, the spare stage on release 1.0's database and release 1.1's change
+# made from its spares
+step spares make spare-plan spare-layout spare-gds spare-record
+step trial make trial-spares trial-metal
+
 # Floorplan, scan and grid targets of the placed and the routed design, and the layers of the GDS
 collect report
 step floorplan make check
@@ -154,6 +162,11 @@ step eco_scan make eco-scan
 step eco_startup make eco-startup
 step eco_bound make eco-bound
 
+# And on the spared layout; its RTL is release 1.1's, whose start-up and bound ran above
+step spare_targets make spare-targets
+step spare_layers make spare-layers
+step spare_scan make spare-scan
+
 # Collect the layout and routing checks
 collect layout
 collect routing
@@ -169,8 +182,16 @@ background eco_layout signoff_step "$ECO_CONFIG" "$OUT/eco_layout.signoff.log" \
 # beside them on 4 cores
 background eco_mutants make eco-mutants
 collect eco_layout
+# Release 1.2: frozen start, slack, the bench for the goals' throughput, and the goals,
+# once release 1.1's layout run has freed its memory; the trial's frozen check beside it
+background spares_layout signoff_step "$SPARES_CONFIG" "$OUT/spares_layout.signoff.log" \
+    --only frozen,slack,bench,goals -j 6 --out build/signoff/ci_spares_layout
 collect eco_routing
 collect eco_mutants
+background trial_frozen signoff_step "$TRIAL_CONFIG" "$OUT/trial_frozen.signoff.log" --only frozen -j 2 \
+    --out build/signoff/ci_trial_frozen
+collect spares_layout
+collect trial_frozen
 
 # Collect the early sign-off
 collect early

@@ -4,9 +4,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-CONFIG=signoff/bolan_sched_eco.toml
+CONFIG=signoff/bolan_sched_spares.toml
 OUT=build/release
-SIGNOFF_OUT=build/signoff/full_eco
+SIGNOFF_OUT=build/signoff/full_spares
 mkdir -p "$OUT"
 
 passed=0
@@ -30,14 +30,17 @@ step() {
     fi
 }
 
-# Build release 1.0 to GDS, then the ECO of release 1.1 on its database; nothing below
-# runs on a stale layout
+# Build release 1.0 to GDS, then the ECO of release 1.1 on its database, then the spare
+# stage of release 1.2 on that; nothing below runs on a stale layout
 step flow make final
 if [ $failed -eq 0 ]; then
     step eco make eco-source eco-synth eco-layout eco-gds eco-picture
 fi
+if [ $failed -eq 0 ]; then
+    step spares make spare-plan spare-layout spare-gds spare-record
+fi
 if [ $failed -ne 0 ]; then
-    echo "signoff: the flow or the ECO failed, so nothing was signed off"
+    echo "signoff: the flow, the ECO or the spare stage failed, so nothing was signed off"
     exit 1
 fi
 
@@ -53,12 +56,12 @@ full_run() {
 }
 step signoff full_run
 
-# Targets that sign-off does not measure, on the ECO's layout and the patched RTL
-step targets make eco-targets
-step layers make eco-layers
+# Targets that sign-off does not measure, on the spared layout and the patched RTL
+step targets make spare-targets
+step layers make spare-layers
 step bound make eco-bound
 step startup make eco-startup
-step scan make eco-scan
+step scan make spare-scan
 
 echo "signoff: logs in $OUT, sign-off report in $SIGNOFF_OUT"
 grep -h '^SIGNOFF ' "$OUT/signoff.log" || echo "signoff: no verdict line in $OUT/signoff.log"

@@ -240,6 +240,12 @@ dict for {name net} $touched {
     }
 }
 puts "metal: [dict size $touched] nets to route again"
+set file [open $reports/${stem}_nets.rpt w]
+puts $file "# nets whose pins changed, routed again by the metal-only stage"
+foreach name [lsort [dict keys $touched]] {
+    puts $file $name
+}
+close $file
 global_route -end_incremental
 
 set drc_report $reports/${stem}_drc.rpt

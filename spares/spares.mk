@@ -101,3 +101,9 @@ $(RESULTS)/$(TRIAL_METAL).gds: $(SIGNATURES)/$(TRIAL_METAL)_gds
 
 trial-metal: $(RESULTS)/$(TRIAL_METAL).spef
 trial-gds: $(RESULTS)/$(TRIAL_METAL).gds
+
+# The trial's sign-off checks, with the DRC again at further seeds, and the DRC windows
+# that hold its changed nets; a run record, not part of CI
+.PHONY: trial-signoff
+trial-signoff: trial-gds
+	bash scripts/metal_trial.sh
