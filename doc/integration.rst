@@ -176,6 +176,43 @@ Release 1.1 ECO). For the chip level:
   Backpressure). Ready rules, grant and select timing and the response time
   do not change.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's layout with spare cells added, so that a later
+functional fix of about release 1.1's size can be made in M1 to M7 and their
+vias alone (see the *BOLAN-SCHED specification*, section Release 1.2 spare
+cells). Function, ports, pin order, outline, clock tree, scan chains and
+every start cell are release 1.1's. For the chip level:
+
+* Spare set. 297 groups of 18 RVT cells, 5,346 cells in all: in each group
+  four ``INVx1``, two ``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, two
+  ``AND2x2``, two ``OR2x2``, one ``AOI22x1``, one ``OAI22x1``, one
+  ``XOR2x1`` and one ``TIELOx1`` that ties every input of the group low. The
+  outputs are open. No group holds a flop: a fix that needs a register needs
+  new base layers.
+* Places. A dense lattice at a 9 um pitch covers the region within 15 um of
+  the merge's kept, used, issue and grant registers and the register file,
+  57 groups of it near the kept and used flags and 154 in the rest; a lattice
+  at 12 um covers the rest of the core with 86 groups. Each spare is named
+  ``spare_gNNN_<cell>_<k>`` and its tie net ``spare_gNNN_tie``; the spare
+  stage's record lists them by region, and ``9_spares.def`` holds their
+  places.
+* Views. The netlist now lists the spares and their tie nets. The abstract,
+  the pins and the constraints are release 1.1's; the timing models and
+  parasitics are written again from the spared database.
+* A metal-only change. Run a script such as ``spares/metal_eco.tcl`` on the
+  spared database: for each gate it takes the nearest unused spare of its
+  kind (a cell whose inputs are all on a tie net and whose outputs are open),
+  clears its ``dont_touch`` and its tie net's, moves its inputs to the
+  functional nets and its output to the pin that it feeds, and routes again
+  only the changed nets. No cell is added, removed, moved or resized, and the
+  fill stays. Sign it off with ``keep = ["base_layers", ...]`` in the frozen
+  table against the spared layout, equivalence against the new RTL's
+  synthesis, timing at SS and FF, routing, LVS and DRC, with the DRC run
+  again at further seeds over the changed nets' windows (the run record
+  *Metal-only trial* shows this for release 1.1's own change).
+
 Estimates
 ---------
 

@@ -62,7 +62,7 @@ def main():
     parser.add_argument("--reach", type=float, default=15.0)
     parser.add_argument("--flag-groups", type=int, default=48)
     parser.add_argument("--register-reach", type=float, default=10.0)
-    parser.add_argument("--width", type=int, default=640)
+    parser.add_argument("--width", type=int, default=720)
     parser.add_argument("--font", default="DejaVu-Sans")
     parser.add_argument("--report", type=Path, required=True)
     parser.add_argument("--picture", type=Path, required=True)

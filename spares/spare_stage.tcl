@@ -69,7 +69,8 @@ set fill_rows [lsort -integer [dict keys $fill_runs]]
 
 # Place a cell in the nearest run of fill that is wide enough, searching rows outward
 # from the target, and take out only the fill cells that it covers; no other cell moves.
-# At the plan's place the run is found at once.
+# The target is a cell's centre in x and its row in y, so at the plan's place the run is
+# found at once.
 set fill_removed 0
 proc place_in_fill {inst target_x target_y} {
     global fill_runs fill_rows row_orient site_width fill_removed dbu
@@ -115,18 +116,20 @@ proc place_in_fill {inst target_x target_y} {
             odb::dbInst_destroy $cell
         }
     }
+    # The free space left and right of the cell stays in the run, down to the cell's edge:
+    # a fill cell that it covers only in part is taken out, and its uncovered part is
+    # filled again at the end, so the runs are those that the plan worked with
     set pieces {}
-    if {[llength $left]} {
-        lappend pieces [list $x0 [[[lindex $left end] getBBox] xMax] $left]
+    if {$x > $x0} {
+        lappend pieces [list $x0 $x $left]
     }
-    if {[llength $right]} {
-        lappend pieces [list [[[lindex $right 0] getBBox] xMin] $x1 $right]
+    if {$x1 > $x + $width} {
+        lappend pieces [list [expr {$x + $width}] $x1 $right]
     }
     dict set fill_runs $y [lreplace $runs $index $index {*}$pieces]
     $inst setOrient [dict get $row_orient $y]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    return [expr {hypot($x + $width / 2.0 - $target_x, $y + [[$inst getMaster] getHeight] / 2.0 - $target_y)}]
 }
 
 # Incremental global routing follows every edit from here on
@@ -171,7 +174,7 @@ foreach group $spare_groups {
             }
             lassign [dict get $places "$index $master_name $k"] x y
             set width [$master getWidth]
-            set offset [place_in_fill $inst [expr {$x + $width / 2}] [expr {$y + [$master getHeight] / 2}]]
+            place_in_fill $inst [expr {$x + $width / 2}] $y
             if {[lindex [$inst getLocation] 0] != $x || [lindex [$inst getLocation] 1] != $y} {
                 incr off_plan
             }
@@ -181,7 +184,10 @@ foreach group $spare_groups {
     }
 }
 puts "spares: [llength $added] cells added in [llength $spare_groups] groups, $fill_removed fill cells taken out"
-puts "spares: $off_plan cells stand elsewhere than the plan's place, for want of fill there"
+if {$off_plan} {
+    error "spares: $off_plan cells stand elsewhere than the plan's place, for want of fill there"
+}
+puts "spares: every cell stands at the plan's place"
 dict for {master count} $by_type {
     puts "spares: $master $count"
 }
