@@ -161,7 +161,8 @@ def main():
         drawn[seed] = squares
 
     total = columns * lines
-    lines_out = [f"DRC windows of {args.gds.name}: {columns} x {lines} = {total} windows of {WINDOW_UM:g} um",
+    lines_out = [f"DRC windows of {args.gds.name}: {columns} x {lines} = {total} windows of"
+                 f" {xs[1] - xs[0]:.2f} x {ys[1] - ys[0]:.2f} um",
                  f"changed nets: {len(names)}, in {len(holding)} windows"]
     for seed, squares in drawn.items():
         lines_out.append(f"seed {seed}: {len(squares)} windows drawn, {len(squares & set(holding))} of them hold a changed net")
@@ -177,7 +178,7 @@ def main():
     lines_out.append(f"windows holding a changed net: {len(holding)}, drawn by some seed {len(holding) - len(never)},"
                      f" never drawn {len(never)}")
     args.out.parent.mkdir(parents=True, exist_ok=True)
-    args.out.write_text("\n".join(lines_out) + "\n")
+    args.out.write_text("# written by spares/drc_windows.py\n" + "\n".join(lines_out) + "\n")
     print("\n".join(lines_out[:3 + len(drawn)]))
     print(lines_out[-1])
 
