@@ -191,3 +191,34 @@ did not produce the figure. Each run has a record beside this file.
      - -
      - 0
      - -
+   * - Spare plan (:doc:`release_1_2`, section Spare plan; release 1.1's
+       ``8_merge_eco.def``)
+     - 5bab2b9 and ``eco/*.patch``
+     - spare plan: 297 groups, 5,346 cells, 57 near the flags (bar 48)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`release_1_2` (spare cells on release 1.1's database, build of
+       75ed8a1)
+     - 5bab2b9 and ``eco/*.patch``
+     - spare stage and sign-off: SIGNOFF PASS
+     - +12.1 (flow), +31.5 (sign-off)
+     - 0.0
+     - +6.2 (flow), +4.5 (sign-off)
+     - -
+     - 0
+     - 125,125 / 18,922
+   * - :doc:`metal_trial` (release 1.1's change from spares on the spared
+       release 1.0 layout, working build of 75ed8a1)
+     - 5bab2b9 and ``eco/*.patch``
+     - metal-only stage; frozen, equiv, slack, routing, LVS, DRC at 4 seeds
+       passed
+     - +31.5 (sign-off slack check)
+     - 0.0
+     - +4.5 (sign-off slack check)
+     - -
+     - 0
+     - -

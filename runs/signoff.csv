@@ -29,3 +29,18 @@ bolan_sched-eco,setup_slack_ns,0.031744
 bolan_sched-eco,synth_cells,100403
 bolan_sched-eco,timed_endpoints,92560
 bolan_sched-eco,wire_length_um,1.32641e+06
+bolan_sched-spares,bench_mean_matching,32
+bolan_sched-spares,bench_port_gbps,281.63
+bolan_sched-spares,cell_area_um2,18922
+bolan_sched-spares,core_area_um2,28753.2
+bolan_sched-spares,die_area_um2,30244.3
+bolan_sched-spares,excepted_endpoints,312
+bolan_sched-spares,exceptions,30
+bolan_sched-spares,hold_slack_ns,0.004479
+bolan_sched-spares,max_delays_ns,0.909
+bolan_sched-spares,period_ns,0.909
+bolan_sched-spares,power_mw,54.7729
+bolan_sched-spares,setup_slack_ns,0.031532
+bolan_sched-spares,synth_cells,100403
+bolan_sched-spares,timed_endpoints,92560
+bolan_sched-spares,wire_length_um,1.33063e+06
