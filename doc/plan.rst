@@ -830,7 +830,8 @@ routed database (``8_merge_eco.odb``) and writes ``9_spares`` (database, DEF,
 netlist, parasitics; ``make spare-gds`` the GDS). Release 1.0's and 1.1's
 files stay as they are. Each cell goes into the run of fill that holds the
 plan's place for it, and only the fill cells that it covers are taken out, so
-no start cell moves; the stage counts any cell that had to stand elsewhere.
+no start cell moves; the stage stops with an error if any spare cannot stand
+at its planned place.
 The tie nets are routed by incremental global routing and then detailed
 routing, which must leave no violation; the gaps are filled again. ``make
 spare-record`` counts the spares by type and region from the DEF, the groups

@@ -191,9 +191,45 @@ about seven times as much.
 Release run
 ~~~~~~~~~~~
 
-RELEASE_RUN_PENDING
+``signoff run signoff/bolan_sched_spares.toml --release -j 3`` on the same
+build, started once the whole run above had reached its 15th minute and run
+beside it and then alone, took 3,856 s::
+
+    PASS  lock, size, design, structure, placement, frozen, grid, lvs, equiv,
+          crossings, macros, electrical, parasitics, slack, corners, bench,
+          rtl, coverage, power, ir, routing, gatesim, drc, constrained,
+          clocks, exceptions, sdc, mutants, goals
+    PASS  record       17 of 17 items passed, 0 s
+    figures: cell_area_um2=18922 power_mw=54.773 setup_slack_ns=0.031532
+    hold_slack_ns=0.004479
+    SIGNOFF PASS bolan_sched-spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check compares the run's figures with ``runs/signoff.csv`` as the
+whole run wrote it (its ``bolan_sched-spares`` rows, committed beside this
+record). The two mutant survivors are the same two as in releases 1.0 and 1.1
+(numbers 2 and 105). Release 1.2 is signed off with nothing open.
+
+While both runs went on beside the trial's DRC runs, the machine's used memory
+reached 48.3 GB of its 48.3 GB at one sample (02:13); nothing was stopped.
 
 Views
 -----
 
-VIEWS_PENDING
+``make views`` and ``make views-check`` then ran on the release build. The ten
+views come from ``9_spares`` and all 47 read-back checks passed
+(``views_check: 47 passed, 0 failed in 508 s``). The netlist lists the 5,346
+spares and their 297 tie nets. The abstract and both constraint files are the
+same files, byte for byte, as the ones that ``VIEWS_STEM=8_merge_eco make
+views`` wrote from release 1.1's database on the working build; the timing
+models, netlists, parasitics and GDS differ, since they are written from the
+spared database.
+
+Not checked
+-----------
+
+* The DRC deck runs on a sample of the die's windows, as sign-off draws them;
+  the windows were not chosen to hold the spares.
+* A spare's function is checked only where the metal-only trial used one
+  (81 AND2, OR2 and inverter spares of release 1.0's spared layout); the
+  other kinds stand in the netlist with their inputs tied and take part in
+  equivalence, LVS and DRC only as cells with constant inputs.
