@@ -182,10 +182,11 @@ background eco_layout signoff_step "$ECO_CONFIG" "$OUT/eco_layout.signoff.log" \
 # beside them on 4 cores
 background eco_mutants make eco-mutants
 collect eco_layout
-# Release 1.2: frozen start, slack, the bench for the goals' throughput, and the goals,
-# once release 1.1's layout run has freed its memory; the trial's frozen check beside it
+# Release 1.2: frozen start, slack, the bench for the goals' throughput, the placement
+# check for the goal on the die area, and the goals, once release 1.1's layout run has
+# freed its memory; the trial's frozen check beside it
 background spares_layout signoff_step "$SPARES_CONFIG" "$OUT/spares_layout.signoff.log" \
-    --only frozen,slack,bench,goals -j 6 --out build/signoff/ci_spares_layout
+    --only placement,frozen,slack,bench,goals -j 6 --out build/signoff/ci_spares_layout
 collect eco_routing
 collect eco_mutants
 background trial_frozen signoff_step "$TRIAL_CONFIG" "$OUT/trial_frozen.signoff.log" --only frozen -j 2 \
