@@ -222,3 +222,12 @@ did not produce the figure. Each run has a record beside this file.
      - -
      - 0
      - -
+   * - :doc:`ci_time` (CI dry run of release 1.2, 897d89d)
+     - 5bab2b9 and ``eco/*.patch``
+     - spares (CI): 36 of 36 steps, 36.3 minutes
+     - +31.5 (sign-off slack check)
+     - 0.0
+     - +4.5 (sign-off slack check)
+     - -
+     - 0
+     - -

@@ -162,3 +162,33 @@ empty home folder, alone on the same machine, passed 29 of 29 steps in
 ended at 978 s, routing at 1,067 s, eco_mutants took 361 s and ended at
 1,428 s, eco_layout ended at 1,513 s and eco_routing at 1,596 s. The memory
 was not sampled in this run.
+
+Release 1.2 dry runs
+--------------------
+
+Release 1.2 adds to ``make ci`` the spare stage on release 1.1's database with
+its record, the metal-only trial's two stages, the own checks on the spared
+layout, sign-off's checks on the spared layout and the trial's frozen check:
+36 steps. Each dry run ran on a clean clone with an empty home folder, alone on
+this machine (47 GB, no swap), its memory in use sampled every 20 seconds.
+
+* Commit f0ca8f8 passed 35 of 36 steps in 1,820 s. The spared layout's goals
+  failed for want of the die-area figure, which sign-off's placement check
+  measures and the step left out; frozen, bench and slack passed in it
+  (setup +31.5 ps, hold +4.5 ps). Memory peaked at 35.2 GB. The step now
+  includes the placement check. Times in seconds of that run: place 120,
+  route 388, the ECO 123, the spare stage with its record 81, the trial's two
+  stages 64; layout ended at 909, routing at 1,012, eco_mutants at 1,353,
+  eco_layout at 1,426, eco_routing at 1,498, trial_frozen at 1,711 and
+  spares_layout at 1,820.
+* Commit 897d89d passed 36 of 36 steps in 2,179 s (36.3 minutes), against the
+  aim of about 35. Memory peaked at 34.8 GB. Times in seconds: place 153,
+  route 419, the ECO 134, the spare stage with its record 94, the trial's two
+  stages 78; early ended at 520, function at 690, eco_function at 677, layout
+  at 1,067, routing at 1,175, eco_mutants at 1,603, eco_layout at 1,697,
+  eco_routing at 1,783, trial_frozen at 2,047 and spares_layout at 2,179. The
+  spared layout's run read setup +31.5 ps, hold +4.5 ps, 5,346 cells added and
+  879 nets routed again, and the trial's frozen check 822 nets routed again
+  and no cell changed, the figures of the release build and the trial record.
+  The release 1.2 steps add about 6 minutes to release 1.1's critical path,
+  most of it the spared layout's sign-off run after release 1.1's.
