@@ -19,9 +19,14 @@ cfg_clk        5.0 ns    150 ps           Register port side only. Asynchronous
                                           to sched_clk.
 =============  ========  ===============  =======================================
 
-In scan shift both clocks run at 100 MHz. The two clocks never need a
-defined phase: every crossing goes through a two-flop synchronizer, and the
-data that cross with it are held stable by the handshake.
+In scan shift both clock pins carry one 100 MHz shift clock, in phase within
+the skew that the shift constraints time. Only in functional operation do the
+two clocks need no defined phase: every crossing goes through a two-flop
+synchronizer, and the data that cross with it are held stable by the handshake.
+
+``cfg_clk`` may stop while ``csr_req`` and ``csr_ack`` are low. The scheduler
+does not need it, but ``CFG_STATUS`` records a ``sched_clk`` reset only while
+``cfg_clk`` runs.
 
 Resets
 ------

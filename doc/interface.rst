@@ -30,7 +30,8 @@ csr_write           in   1      cfg_clk    1 for a write
 csr_addr            in   8      cfg_clk    Register address
 csr_wdata           in   32     cfg_clk    Write data
 csr_ack             out  1      cfg_clk    Acknowledge (level)
-csr_rdata           out  32     cfg_clk    Read data, valid while csr_ack is high
+csr_rdata           out  32     cfg_clk    Read data, valid while csr_ack is
+                                           high for a read, free otherwise
 sched_clk           in   1                 Scheduler clock, 1.1 GHz
 cfg_clk             in   1                 Register port clock, 200 MHz
 sched_rst_n         in   1                 Scheduler reset, active low
@@ -118,18 +119,18 @@ Address  Name          Access  Reset          Contents
 0x17     PAR_INJ       RW      0              Bit i: next write of input i's
                                               SRAM stores inverted parity;
                                               clears when used
-0x18     ISSUE_SLOTS   RC      0              Slots whose issued matching had at
+0x18     ISSUE_SLOTS   WC      0              Slots whose issued matching had at
                                               least one edge
-0x19     ISSUE_EDGES   RC      0              Edges issued
-0x1A     FILL_EDGES    RC      0              Edges added by the fill step
+0x19     ISSUE_EDGES   WC      0              Edges issued
+0x1A     FILL_EDGES    WC      0              Edges added by the fill step
 0x1B     SWEEP         RO      0              [0] a threshold sweep is running
 0x1F     CFG_STATUS    W1C     0              [0] SCHED_RESET: the scheduler
                                               domain was reset
 =======  ============  ======  =============  ===================================
 
 Unused bits read 0. RO registers ignore writes. W1C bits clear where the
-written data has a 1. RC counters are 32 bits, wrap, and return to 0 on any
-write. Reading a register never changes it.
+written data has a 1. WC counters are 32 bits, wrap, and return to 0 on a
+write of any value to that counter. Reading a register never changes it.
 
 ``CFG_STATUS`` lives in the ``cfg_clk`` domain. Its access still goes through
 the ``sched_clk`` side for the handshake, and the read data and the clear are
@@ -206,14 +207,19 @@ Readback in a sweep slot                          The readback takes the
                                                   cycle-8 read of every input;
                                                   the sweep step waits a slot.
                                                   A readback never quantizes.
+                                                  A readback of (i, j) reads
+                                                  word j of input i only, and
+                                                  checks only its parity.
 ================================================  ==============================
 
 ``SWEEP`` reads 0 from the cycle after the last sweep read (address 31).
 ``CFG_STATUS.SCHED_RESET`` is set by the ``sched_clk`` domain's synchronized
-reset, passed through a two-flop synchronizer into ``cfg_clk``, so it rises a
-few ``cfg_clk`` cycles after ``sched_rst_n`` falls and stays set until it is
-cleared or ``cfg_rst_n`` resets it. When both resets overlap, the bit is set
-if the ``sched_clk`` domain is still in reset after ``cfg_rst_n`` has ended.
+reset, passed through a two-flop synchronizer into ``cfg_clk``, so it is set
+within three ``sched_clk`` cycles and four ``cfg_clk`` cycles of the fall of
+``sched_rst_n`` and stays set until it is cleared or ``cfg_rst_n`` resets it.
+When both resets overlap, the bit is set if ``sched_rst_n`` rises three or
+more ``cfg_clk`` cycles after ``cfg_rst_n``, and clear if it rises before
+``cfg_rst_n``. In between it may read either.
 
 The outputs of the ``sched_clk`` domain go low within three ``sched_clk``
 cycles of the fall of ``sched_rst_n`` (two synchronizer flops and the output

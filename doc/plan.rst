@@ -69,7 +69,8 @@ clear          the word is written as all zeros (both parities 0).
 Every operation that reads the SRAM checks both parity bits of the word read.
 A mismatch sets ``PAR_ERR[i]``, and the operation goes on with the word as
 read. When ``PAR_INJ[i]`` is set, the next write of input i's SRAM by an update
-or a decrement stores both parity bits inverted, and ``PAR_INJ[i]`` clears.
+or a decrement stores both parity bits inverted, also when that operation took
+forwarded data, and ``PAR_INJ[i]`` clears.
 
 Quantizer
 ~~~~~~~~~
@@ -104,7 +105,8 @@ cycle 2   an update accepted in cycle 1
 cycle 4   an update accepted in cycle 3
 cycle 6   an update accepted in cycle 5
 cycle 8   maintenance: a readback if one is due, else a sweep step if a
-          sweep is running, else no read
+          sweep is running, else no read. A readback of (i, j) reads word j
+          of input i only, and checks only its parity.
 cycle 10  an update accepted in cycle 9
 cycle 12  an update accepted in cycle 11
 cycle 14  an update accepted in cycle 13
@@ -339,9 +341,10 @@ one array, edges to blocked outputs still count in the matching weights.
 The RTL loads the kept and used flags of all 32 rows at the end of cycle 5,
 when its block vector holds the samples of cycles 15 to 4. The model merges
 rows 0 to 15 in cycle 5 and rows 16 to 31 in cycle 6 and fills in cycles 8 and
-9. For weights the two are the same, because no weight changes between those
-cycles, but ``eg_bp`` can, so the window is fixed in sample cycles and the
-model uses the samples up to cycle 4 in all four of its cycles.
+9. For weights the two are the same, because no weight changes between cycles
+5 and 6. The fills read we() in their own cycles 8 and 9. ``eg_bp`` can
+change, so the window is fixed in sample cycles and the model uses the samples
+up to cycle 4 in all four of its cycles.
 
 Backpressure
 ~~~~~~~~~~~~
