@@ -703,17 +703,17 @@ the new gates and their nets.
 The ECO's targets are goals of its sign-off configuration
 (``signoff/bolan_sched_eco.toml``), beside every limit of release 1.0:
 
-=====================  ========  ====================================================
-Figure                 Target    Reason
-=====================  ========  ====================================================
-Cells added            96 max    64 gates and at most 32 inverters
-Cells removed          0         nothing of release 1.0 serves no more
-Start cells moved      0         only new cells are placed
-Start cells resized    0         the new paths need no repair of old cells
-Nets routed again      1,200 max the 64 flags' D nets, the lookup and block nets and
-                                 the new nets, about 210, and the neighbours whose
-                                 wires the detailed router moves to make room
-=====================  ========  ====================================================
+=====================  =========  ====================================================
+Figure                 Target     Reason
+=====================  =========  ====================================================
+Cells added            96 max     64 gates and at most 32 inverters
+Cells removed          0          nothing of release 1.0 serves no more
+Start cells moved      0          only new cells are placed
+Start cells resized    0          the new paths need no repair of old cells
+Nets routed again      1,200 max  the 64 flags' D nets, the lookup and block nets and
+                                  the new nets, about 210, and the neighbours whose
+                                  wires the detailed router moves to make room
+=====================  =========  ====================================================
 
 Fill cells are not counted. The clock tree, pins, pin order, outline and the
 placement of every start cell are held by the configuration's frozen table.
@@ -805,17 +805,17 @@ before the stage ran again. No sign-off check ran on the first run's layout.
 Derived by ``make spare-plan`` from release 1.1's final DEF
 (``8_merge_eco.def``, 119,779 cells; run *Spare plan*):
 
-=====================================  ======  =====  ========
-Region                                 Pitch   Groups Cells
-=====================================  ======  =====  ========
-Within 15 um of the kept and used      9 um    57     1,026
+=====================================  ======  ======  ========
+Region                                 Pitch   Groups  Cells
+=====================================  ======  ======  ========
+Within 15 um of the kept and used      9 um    57      1,026
 flags
-Rest of the region within 15 um of     9 um    154    2,772
+Rest of the region within 15 um of     9 um    154     2,772
 the issue, grant and register-file
 registers
-Rest of the core                       12 um   86     1,548
-Total                                          297    5,346
-=====================================  ======  =====  ========
+Rest of the core                       12 um   86      1,548
+Total                                          297     5,346
+=====================================  ======  ======  ========
 
 The 5,346 cells are 454.7 um2, 6.5% of the 7,030 um2 of fill in release 1.1's
 layout and 1.8% of the 25,679 um2 of rows; they add 4.5% to the cell count.
@@ -1077,17 +1077,17 @@ with release 1.2's pitches (9 um dense, 12 um base) and reach (15 um). The
 12 um base lattice keeps every register of the grade's layout within 9.8 um of
 a lattice point; 14 um would leave seven registers beyond 10 um.
 
-=====================================  ======  =====  ========
-Region                                 Pitch   Groups Cells
-=====================================  ======  =====  ========
-Within 15 um of the kept and used      9 um    64     1,152
+=====================================  ======  ======  ========
+Region                                 Pitch   Groups  Cells
+=====================================  ======  ======  ========
+Within 15 um of the kept and used      9 um    64      1,152
 flags
-Rest of the region within 15 um of     9 um    163    2,934
+Rest of the region within 15 um of     9 um    163     2,934
 the issue, grant and register-file
 registers
-Rest of the core                       12 um   80     1,440
-Total                                          307    5,526
-=====================================  ======  =====  ========
+Rest of the core                       12 um   80      1,440
+Total                                          307     5,526
+=====================================  ======  ======  ========
 
 The 5,526 LVT cells are 470.0 um2, 6.9% of the 6,769 um2 of fill in the
 grade's layout. The fill is scarcer than in release 1.1's layout, so in 97
