@@ -64,11 +64,14 @@ module bolan_sched_tb;
   localparam int OP_WAIT = 0;
   localparam int OP_ACCESS = 1;
   localparam int OP_CFG_RESET = 2;
+  localparam int OP_RELEASE = 3;
 
   localparam int MODE_CHECK = 1;
   localparam int MODE_AFTER_RESET = 2;
   localparam int MODE_NO_WAIT = 4;
   localparam int MODE_KEEP_ACK = 8;
+  localparam int MODE_AT_ONCE = 16;
+  localparam int MODE_ACROSS_RESET = 32;
 
   logic sched_clk = 1'b0;
   logic cfg_clk = 1'b0;
@@ -209,6 +212,10 @@ module bolan_sched_tb;
   bit ack_ignore = 1'b1;
   longint planned_capture = -1;
   longint accesses_done = 0;
+  int last_access = -1;
+  longint last_capture = -1;
+  longint withdrawal_edge = -1;
+  real ack_time = 0.0;
 
   function automatic real sched_edge(longint e);
     return period_ns / 2.0 + real'(e) * period_ns;
@@ -227,6 +234,13 @@ module bolan_sched_tb;
     longint first;
     first = longint'($floor((cfg_edge(m) - period_ns / 2.0) / period_ns)) + 1;
     return first + 1;
+  endfunction
+
+  // cycle 15 in which an access copied in cycle x is performed, the block being active
+  function automatic longint perform_cycle(longint x);
+    longint phase;
+    phase = (x - epoch_start) % SLOT;
+    return phase == SLOT - 1 ? x + SLOT : x + SLOT - 1 - phase;
   endfunction
 
   function automatic longint choose_capture(longint target, longint earliest);
@@ -645,6 +659,10 @@ module bolan_sched_tb;
     wait_until(cfg_edge(m) + 3.0 * CFG_PERIOD / 4.0);
   endtask
 
+  function automatic string access_name(int k);
+    return $sformatf("access %0d (%s %02h)", k, op_b[k] != 0 ? "write" : "read", op_c[k][7:0]);
+  endfunction
+
   task automatic run_access(int k);
     longint m;
     longint x;
@@ -653,10 +671,21 @@ module bolan_sched_tb;
     real latest;
     bit seen;
     string name;
-    name = $sformatf("access %0d (%s %02h)", k, op_b[k] != 0 ? "write" : "read", op_c[k][7:0]);
+    string after;
+    name = access_name(k);
+    after = "";
     if ((op_g[k] & MODE_AFTER_RESET) != 0) begin
       m = planned_capture;
       if (m < 0) fail_now($sformatf("%s: no cfg reset before it", name));
+    end else if ((op_g[k] & MODE_AT_ONCE) != 0) begin
+      // raise it just after the edge that took the withdrawal, so one edge sees it low
+      if (withdrawal_edge < 0) fail_now($sformatf("%s: no withdrawal before it", name));
+      m = withdrawal_edge + 1;
+      after = $sformatf(", after the withdrawal of access %0d", last_access);
+      x = copy_cycle(m);
+      if (epoch_start < 0 || (x - epoch_start) / SLOT != (op_a[k] - epoch_start) / SLOT ||
+          (x - epoch_start) % SLOT == SLOT - 1)
+        report(CHECK_PORT, $sformatf("%s: copied in %s, outside the slot planned for it", name, where(x)));
     end else begin
       m = choose_capture(op_a[k], cfg_index_now() + 2);
       if (m < 0) begin
@@ -672,12 +701,26 @@ module bolan_sched_tb;
     csr_addr = op_c[k][7:0];
     csr_wdata = op_d[k][31:0];
     ack_allowed = 1'b1;
+    last_access = k;
+    last_capture = m;
     if ((op_g[k] & MODE_NO_WAIT) != 0) return;
 
     // acknowledge only after the access has been performed
     complete = op_f[k];
     earliest = sched_edge(complete + 1) + 2.0 * CFG_PERIOD - 0.01;
     latest = sched_edge(complete + 1) + 4.0 * period_ns + 5.0 * CFG_PERIOD;
+
+    // A request raised at once is planned for a copy as late as cycle 14, and the port
+    // may hold it until the withdrawn request is seen low on both sides, so allow its
+    // perform two slots later.
+    if ((op_g[k] & MODE_AT_ONCE) != 0) latest += 2.0 * real'(SLOT) * period_ns;
+
+    // A sched_rst_n reset that catches the acknowledge crossing leaves the request to be
+    // copied again, so either perform may answer it.
+    if ((op_g[k] & MODE_ACROSS_RESET) != 0) begin
+      if (epoch_start < 0) fail_now($sformatf("%s: raised in a reset", name));
+      earliest = sched_edge(perform_cycle(x) + 1) + 2.0 * CFG_PERIOD - 0.01;
+    end
     seen = 1'b0;
     for (longint e = m; cfg_edge(e) <= latest; e++) begin
       sample_at(e);
@@ -689,13 +732,14 @@ module bolan_sched_tb;
     end
     if (!seen) report(CHECK_PORT, $sformatf("%s: no csr_ack by %0.1f ns (performed in cycle %0d)", name, latest, complete));
     else if (cfg_edge(m) < earliest)
-      report(CHECK_PORT, $sformatf("%s: csr_ack at %0.1f ns, before its access (cycle %0d) could be acknowledged",
-                       name, cfg_edge(m), complete));
+      report(CHECK_PORT, $sformatf("%s: csr_ack at %0.1f ns, before its access (cycle %0d) could be acknowledged%s",
+                       name, cfg_edge(m), complete, after));
     else begin
       if ((op_g[k] & MODE_CHECK) != 0 && csr_rdata !== op_e[k][31:0])
         report(CHECK_PORT, $sformatf("%s: csr_rdata expected %h got %h", name, op_e[k][31:0], csr_rdata));
       accesses_done++;
     end
+    ack_time = cfg_edge(m);
     if ((op_g[k] & MODE_KEEP_ACK) != 0) return;
 
     // four-phase release
@@ -711,6 +755,56 @@ module bolan_sched_tb;
     end
     if (!seen) report(CHECK_PORT, $sformatf("%s: csr_ack did not fall", name));
     ack_allowed = 1'b0;
+  endtask
+
+  // lower csr_req of the last access in a planned cycle, acknowledged or not
+  task automatic run_release(int k);
+    int a;
+    real t;
+    longint fall;
+    longint seen;
+    string name;
+    bit low;
+    a = last_access;
+    if (a < 0 || csr_req !== 1'b1) fail_now($sformatf("release %0d: no request up", k));
+    name = access_name(a);
+
+    // never before the request was taken once
+    t = sched_edge(op_a[k]) + period_ns / 4.0;
+    if (t < cfg_edge(last_capture) + CFG_PERIOD / 4.0) t = cfg_edge(last_capture) + CFG_PERIOD / 4.0;
+    wait_until(t);
+    fall = longint'($floor((t - CFG_FIRST_EDGE) / CFG_PERIOD)) + 1;
+
+    // acknowledged and held: the acknowledge must fall
+    if ((op_g[a] & MODE_KEEP_ACK) != 0) begin
+      if ((op_b[k] & 1) != 0 && !(reset_at >= 0 && sched_edge(reset_at) > ack_time))
+        report(CHECK_PORT, $sformatf("%s: no sched_rst_n between its csr_ack and its release", name));
+      csr_req = 1'b0;
+      low = 1'b0;
+      for (longint e = fall; e < fall + 10; e++) begin
+        sample_at(e);
+        if (csr_ack === 1'b0) begin
+          low = 1'b1;
+          break;
+        end
+      end
+      if (!low) report(CHECK_PORT, $sformatf("%s: csr_ack did not fall", name));
+      ack_allowed = 1'b0;
+      return;
+    end
+
+    // withdrawn: no acknowledge from here on
+    if (csr_ack !== 1'b0) report(CHECK_PORT, $sformatf("%s: csr_ack high at its withdrawal", name));
+    csr_req = 1'b0;
+    ack_allowed = 1'b0;
+    withdrawal_edge = fall;
+    seen = copy_cycle(fall);
+    if (op_f[a] >= 0 && seen <= op_f[a])
+      report(CHECK_PORT, $sformatf("%s: withdrawal seen in cycle %0d, before its perform in cycle %0d", name, seen,
+                                   op_f[a]));
+    if (op_f[a] < 0 && seen >= perform_cycle(copy_cycle(last_capture)))
+      report(CHECK_PORT, $sformatf("%s: withdrawal seen in cycle %0d, not before its perform in cycle %0d", name, seen,
+                                   perform_cycle(copy_cycle(last_capture))));
   endtask
 
   task automatic run_cfg_reset(int k);
@@ -759,6 +853,7 @@ module bolan_sched_tb;
         OP_WAIT: while (cycle_now < op_a[k]) sample_at(cfg_index_now() + 1);
         OP_ACCESS: run_access(k);
         OP_CFG_RESET: run_cfg_reset(k);
+        OP_RELEASE: run_release(k);
         default: fail_now($sformatf("unknown register script entry %0d", op_kind[k]));
       endcase
     end

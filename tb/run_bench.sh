@@ -50,6 +50,21 @@ faults=(
   "11|+test=registers|unexpected csr_ack"
   "12|+test=sched_reset|before the block is active"
   "13|+test=backpressure|expected at least"
+  "14|+test=cfg_reset|could be acknowledged, after the withdrawal"
+  "15|+test=sched_reset|csr_rdata expected 00000001 got 00000000"
+  "16|+test=sched_reset|before its access"
+  "17|+test=sched_reset|did not fall"
+)
+
+# vector edits: run, the entry moved (the release of a withdrawn access, of one with a
+# follower raised at once or of a dropped one, or a held access's perform), cycles, and
+# the message that must appear
+edits=(
+  "cfg_reset|withdrawn|-12|before its perform"
+  "cfg_reset|withdrawn|24|csr_ack high at its withdrawal"
+  "cfg_reset|followed|24|outside the slot planned"
+  "cfg_reset|dropped|12|not before its perform"
+  "sched_reset|held|30|no sched_rst_n between"
 )
 
 passed=0
@@ -147,6 +162,44 @@ if [ "$target" = selftest ] && [ -z "$only" ]; then
     else
       failed=$((failed + 1))
       echo "bench: fault $fault NOT caught, log $log"
+    fi
+  done
+
+  # register script entries moved off their plan must stop the bench
+  for number in "${!edits[@]}"; do
+    IFS='|' read -r case which delta pattern <<< "${edits[$number]}"
+    edited=$(mktemp /tmp/bolan_edited.XXXXXX)
+    python3 - "tests/cases/$case.vec" "$which" "$delta" "$edited" <<'EOF'
+import sys
+source, which, delta, out = sys.argv[1], sys.argv[2], int(sys.argv[3]), sys.argv[4]
+lines = open(source).read().split("\n")
+script = [n for n, line in enumerate(lines) if line.startswith("92 ")]
+for k, n in enumerate(script):
+    fields = lines[n].split()
+    before = lines[script[k - 1]].split()
+    after = lines[script[k + 1]].split() if k + 1 < len(script) else ["92", "0"] + ["0"] * 7
+    if which == "held" and fields[1] == "1" and int(fields[8]) & 8 and int(fields[7]) >= 0:
+        fields[7] = str(int(fields[7]) + delta)
+    elif fields[1] == "3" and which != "held" and (int(before[7]) < 0) == (which == "dropped") and \
+            (which != "followed" or int(after[8]) & 16):
+        fields[2] = str(int(fields[2]) + delta)
+    else:
+        continue
+    lines[n] = " ".join(fields)
+    break
+else:
+    sys.exit("no %s entry in %s" % (which, source))
+open(out, "w").write("\n".join(lines))
+EOF
+    log="$build/$target/logs/edit_$((number + 1)).log"
+    run_one "+test=$case +vectors=$edited" edit "$log"
+    rm -f "$edited"
+    if [ "$(last_line "$log")" = "BENCH FAIL" ] && grep -q "$pattern" "$log"; then
+      passed=$((passed + 1))
+      echo "bench: $which entry of $case moved by $delta cycles caught ($pattern)"
+    else
+      failed=$((failed + 1))
+      echo "bench: $which entry of $case moved by $delta cycles NOT caught, log $log"
     fi
   done
 

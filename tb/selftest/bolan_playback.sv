@@ -44,6 +44,7 @@ module bolan_sched (
   longint op_data [MAX_OPS];
   longint op_e [MAX_OPS];
   longint op_f [MAX_OPS];
+  longint op_mode [MAX_OPS];
   longint epoch = -1;
   bit fault_done = 1'b0;
   int acks = 0;
@@ -87,7 +88,7 @@ module bolan_sched (
     got = $fscanf(fd, "%d %d %d %d %d %d", kind, v[0], op_count, v[1], v[2], v[3]);
     for (int k = 0; k < op_count; k++) begin
       got = $fscanf(fd, "%d %d %d %d %d %d %d %d %d", kind, op_kind[k], v[0], op_write[k], op_addr[k], op_data[k],
-                    op_e[k], op_f[k], v[4]);
+                    op_e[k], op_f[k], op_mode[k]);
     end
     forever begin
       got = $fscanf(fd, "%d %d", kind, c);
@@ -185,13 +186,19 @@ module bolan_sched (
   end
 
   // register port: acknowledge three cfg edges after the access is complete
-  typedef enum int {IDLE, WAIT_DONE, ACKED, DROPPED} state_t;
+  typedef enum int {IDLE, WAIT_DONE, ACKED, DROPPED, STALE} state_t;
   state_t state = IDLE;
   logic req_q = 1'b0;
   int next_op = 0;
   int current = -1;
   int edges = 0;
   int fall_edges = 0;
+  int clears_spanned = 0;
+  int clears_answered = 0;
+
+  // sched resets while a CFG_STATUS write is up
+  always @(negedge sched_rst_n)
+    if (req_q && csr_write && csr_addr == 8'h1F) clears_spanned++;
 
   // next script entry for this request, a withdrawn one may never have been seen
   function automatic int next_access();
@@ -219,7 +226,7 @@ module bolan_sched (
             current = next_access();
             edges = 0;
             state <= op_f[current] < 0 ? DROPPED : WAIT_DONE;
-            if (fault == 9 && !fault_done) begin
+            if (fault == 9 && !fault_done || fault == 16 && (op_mode[current] & 32) != 0) begin
               csr_ack <= 1'b1;
               csr_rdata <= op_e[current][31:0];
               fault_done <= 1'b1;
@@ -229,12 +236,22 @@ module bolan_sched (
           end
         end
         WAIT_DONE: begin
-          if (!req_q) state <= IDLE;
-          else if ($realtime > sched_edge(op_f[current] + 1)) begin
+          if (!req_q) begin
+            state <= IDLE;
+            if (fault == 14 && $realtime > sched_edge(op_f[current] + 1)) begin
+              csr_ack <= 1'b1;
+              csr_rdata <= '0;
+              state <= STALE;
+            end
+          end else if ($realtime > sched_edge(op_f[current] + 1)) begin
             edges++;
             if (edges == 3 && !(fault == 10 && acks == 0)) begin
               csr_ack <= 1'b1;
               csr_rdata <= op_e[current][31:0] ^ ((fault == 8 && acks == 0) ? 32'h1 : 32'h0);
+              if (fault == 15 && clears_answered < clears_spanned && op_addr[current] == 'h1F && !op_write[current]) begin
+                csr_rdata <= '0;
+                clears_answered = clears_spanned;
+              end
               fall_edges = 0;
               acks++;
               state <= ACKED;
@@ -242,7 +259,7 @@ module bolan_sched (
           end
         end
         ACKED: begin
-          if (!req_q) begin
+          if (!req_q && !(fault == 17 && (op_mode[current] & 8) != 0)) begin
             fall_edges++;
             if (fall_edges == 3) begin
               csr_ack <= 1'b0;
@@ -251,6 +268,10 @@ module bolan_sched (
           end
         end
         DROPPED: if (!req_q) state <= IDLE;
+        STALE: begin
+          csr_ack <= 1'b0;
+          state <= IDLE;
+        end
         default: state <= IDLE;
       endcase
     end

@@ -46,11 +46,14 @@ REC_END = 99
 OP_WAIT = 0
 OP_ACCESS = 1
 OP_CFG_RESET = 2
+OP_RELEASE = 3
 
 MODE_CHECK = 1
 MODE_AFTER_RESET = 2
 MODE_NO_WAIT = 4
 MODE_KEEP_ACK = 8
+MODE_AT_ONCE = 16
+MODE_ACROSS_RESET = 32
 
 
 def read_n_arrays():
@@ -92,6 +95,7 @@ class CsrOp:
         self.epoch = None
         self.rdata = None
         self.dropped = False
+        self.spans_reset = False
 
     def complete_cycle(self):
         if self.access is None or self.access.complete is None:
@@ -113,6 +117,10 @@ class CsrOp:
                 if self.rdata is None and (mode & MODE_CHECK):
                     raise GenError("no read data for access %s" % f)
             values = (f["target"], f["write"], f["addr"], f["data"], rdata, complete, mode)
+        elif self.kind == OP_RELEASE:
+            after = f.get("after_op")
+            at_cycle = after.complete_cycle() + 1 if after is not None else f["cycle"]
+            values = (at_cycle, f.get("flags", 0), 0, 0, 0, 0, 0)
         else:
             after = f.get("after_op")
             at_cycle = after.complete_cycle() + 1 if after is not None else f.get("at_cycle", -1)
@@ -243,7 +251,7 @@ class Run:
                 still.append(op)
                 continue
             if access.addr == ADDR_CFG_STATUS:
-                if access.write:
+                if access.write and not op.spans_reset:
                     self.cfg_status &= ~access.data & 1
                 else:
                     op.rdata = self.cfg_status
@@ -312,6 +320,8 @@ class Run:
                 self.queues[i].appendleft(self.present[i])
                 self.present[i] = None
         lost = [op for op in self.open_ops]
+        for op in lost:
+            op.spans_reset = True
         self.advance(hold)
         release = self.cycle
         self.records.append((release, len(self.records), "%d %d" % (REC_RESET_RELEASE, release)))
@@ -488,6 +498,9 @@ def run_sched_reset(run):
     check(run.accepted_total > 0, "sched_reset: nothing accepted after the reset")
     run.finish_access(mask_in)
     run.advance_to(run.ops[-1].slot * SLOT + 200)
+
+    # CFG_STATUS clears that a reset of the scheduler overtakes
+    status_clears(run)
     check(pending.access.performed == FIRST_ISSUE_SLOT * SLOT + 15, "sched_reset: pending access misplaced")
     check(status.rdata == 1 and status_after.rdata == 0, "sched_reset: CFG_STATUS not set and cleared")
 
@@ -535,6 +548,113 @@ def run_cfg_reset(run):
     run.open_ports()
     run.advance_to(run.ops[-1].slot * SLOT + 120)
     check(write_b.access.performed == FIRST_ISSUE_SLOT * SLOT + 15, "cfg_reset: write B misplaced")
+
+    # requests lowered before csr_ack
+    withdrawals(run)
+
+
+# Each group withdraws a THRESH5 write. A read or a write follows at once, or a read five
+# slots later, and a dropped write is withdrawn before it is performed.
+WITHDRAWALS = ("later", "read", "write", "read", "write", "read", "write", "dropped",
+               "read", "write", "read", "later", "write", "read", "write", "dropped")
+
+
+def withdrawals(run):
+    # close every port, so that a lost threshold write shows at the register port alone
+    run.feed_fn = None
+    run.write(ADDR_IN_MASK, ALL_PORTS)
+    run.write(ADDR_OUT_MASK, ALL_PORTS)
+    expected = []
+    for k, follow in enumerate(WITHDRAWALS):
+        old = 0x5550 + k
+        new = 0xAAA0 + k
+        run.write(0x05, old)
+
+        # copied near cycle 3 and lowered on the next cfg_clk edge, so seen low before cycle 15
+        if follow == "dropped":
+            slot = run.next_slot
+            dropped = CsrOp(OP_ACCESS, target=run.epoch + slot * SLOT + 3, write=1, addr=0x05, data=new,
+                            mode=MODE_NO_WAIT)
+            dropped.dropped = True
+            run.ops.append(dropped)
+            run.ops.append(CsrOp(OP_RELEASE, cycle=dropped.fields["target"]))
+            run.next_slot = slot + SPACING
+            expected.append((run.read(0x05), old))
+            continue
+
+        # Performed in cycle 15 and lowered in cycle 0 of the next slot. The port may
+        # hold a follower raised at once for two slots, so the next access waits longer.
+        at_once = follow in ("read", "write")
+        withdrawn = run.write(0x05, new, mode=MODE_NO_WAIT, spacing=1 if at_once else SPACING)
+        run.ops.append(CsrOp(OP_RELEASE, after_op=withdrawn))
+        if follow == "read":
+            expected.append((run.read(0x05, mode=MODE_AT_ONCE, spacing=SPACING + 2), new))
+        elif follow == "write":
+            run.write(0x06, 0x3330 + k, mode=MODE_AT_ONCE, spacing=SPACING + 3)
+            expected.append((run.read(0x05), new))
+            expected.append((run.read(0x06), 0x3330 + k))
+        else:
+            expected.append((run.read(0x05), new))
+    run.finish_access(expected[-1][0])
+    run.advance(2 * SLOT)
+    for op, value in expected:
+        check(op.rdata == value, "cfg_reset: read-back %s after a withdrawal" % op.fields)
+
+
+# Four-cycle resets of the scheduler against a CFG_STATUS clear copied in cycle 7 of
+# slot S, as (phase, slots after S, cycle of the slot). A reset that falls in cycle 14
+# acts just after the clear is performed and stops its acknowledge level after one
+# cycle. The model takes that clear as lost in the reset.
+STATUS_CLEAR_RESETS = (
+    ("copied", 0, 11), ("crossing", 0, 14), ("acknowledged", 2, 8),
+    ("copied", 0, 12), ("crossing", 0, 14), ("crossing", 1, 0),
+    ("crossing", 0, 14), ("crossing", 1, 1), ("acknowledged", 3, 0),
+)
+
+
+def status_clears(run):
+    for phase, slots, cycle in STATUS_CLEAR_RESETS:
+        run.open_ports()
+        mode = {"copied": 0, "crossing": MODE_ACROSS_RESET, "acknowledged": MODE_KEEP_ACK}[phase]
+        clear = run.write(ADDR_CFG_STATUS, 1, mode=mode)
+        run.advance_to((clear.slot + slots) * SLOT + cycle)
+        performed = clear.access.performed
+        check((performed is None) == (phase == "copied" or cycle == 14),
+              "sched_reset: clear %s before the reset in cycle %d"
+              % ("not performed" if performed is None else "performed", cycle))
+
+        # the request stays up through the reset, so the clear must leave its record
+        clear.spans_reset = True
+        run.sched_reset(4)
+
+        # a lost acknowledge leaves the request up, and the port copies it again
+        if phase == "crossing" and performed is not None:
+            clear.access = run.model.add_access(2, ADDR_CFG_STATUS, 1, 1)
+            clear.epoch = run.epoch
+            run.open_ops.append(clear)
+            run.next_slot = FIRST_ISSUE_SLOT + SPACING
+
+        # An acknowledged clear held through the reset is copied again too. It changes
+        # nothing in the scheduler domain, so the model leaves it out.
+        if phase == "acknowledged":
+            release = FIRST_ISSUE_SLOT + 2
+            run.ops.append(CsrOp(OP_RELEASE, cycle=run.epoch + release * SLOT + TARGET_PHASE, flags=1))
+            run.next_slot = release + 3
+
+        # the reset acted and stays recorded
+        mask = run.read(ADDR_IN_MASK)
+        status = run.read(ADDR_CFG_STATUS)
+        run.finish_access(status)
+        check(mask.rdata == ALL_PORTS and status.rdata == 1,
+              "sched_reset: clear %s, reset in cycle %d: IN_MASK %08x CFG_STATUS %d"
+              % (phase, cycle, mask.rdata, status.rdata))
+
+    # an ordinary clear afterwards
+    run.open_ports()
+    run.write(ADDR_CFG_STATUS, 1)
+    cleared = run.read(ADDR_CFG_STATUS)
+    run.finish_access(cleared)
+    check(cleared.rdata == 0, "sched_reset: CFG_STATUS not cleared after the resets")
 
 
 def run_registers(run):
