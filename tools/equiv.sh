@@ -12,6 +12,7 @@ build=build/verif/equiv
 platform=build/flow/platform/asap7_m7
 threads=4
 wall=3600
+signature=build/flow/signatures/synth
 while [ $# -gt 0 ]; do
   case "$1" in
     --netlist) netlist=$2; shift ;;
@@ -21,7 +22,8 @@ while [ $# -gt 0 ]; do
     --platform) platform=$2; shift ;;
     --threads) threads=$2; shift ;;
     --wall) wall=$2; shift ;;
-    *) echo "usage: $0 --netlist FILE --synth FILE --rtl 'FILES' [--build DIR] [--platform DIR] [--threads N] [--wall S]"
+    --signature) signature=$2; shift ;;
+    *) echo "usage: $0 --netlist FILE --synth FILE --rtl 'FILES' [--build DIR] [--platform DIR] [--threads N] [--wall S] [--signature FILE]"
        exit 2 ;;
   esac
   shift
@@ -59,7 +61,6 @@ done
 [ ${#libs[@]} -eq 15 ] || fail "expected 15 Liberty files in $lib_dir, found ${#libs[@]}"
 
 # Tell when the RTL differs from what synthesis last read
-signature=build/flow/signatures/synth
 if [ -f "$signature" ]; then
   changed=$(for file in $rtl; do grep -q "^$(sha256sum "$file" | cut -c1-64)  " "$signature" || echo "$file"; done)
   if [ -n "$changed" ]; then
