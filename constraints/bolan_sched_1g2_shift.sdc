@@ -73,9 +73,16 @@ set_max_delay 833 -ignore_clock_latency -from $request_held -to $request_copy
 set_false_path -hold -from $request_held -to $request_copy
 
 # Register port crossings, sched_clk to cfg_clk
-# As above, for the acknowledge level, the scheduler reset state and the read data.
+# As above, for the acknowledge level, the request echo, the scheduler reset state
+# and the read data.
 set_max_delay 833 -ignore_clock_latency -from [get_cells {u_csr.ack_level*}] -to [get_cells {u_csr_port.u_ack_sync.stage1*}]
 set_false_path -hold -from [get_cells {u_csr.ack_level*}] -to [get_cells {u_csr_port.u_ack_sync.stage1*}]
+# Release 1.0's netlist, from which the floorplan is planned, has no request echo.
+set echo_sync [get_cells -quiet {u_csr_port.u_echo_sync.stage1*}]
+if {[llength $echo_sync]} {
+    set_max_delay 833 -ignore_clock_latency -from [get_cells {u_csr.request_last*}] -to $echo_sync
+    set_false_path -hold -from [get_cells {u_csr.request_last*}] -to $echo_sync
+}
 set_max_delay 833 -ignore_clock_latency -from [get_cells {u_slot_timer.reset_hold*}] -to [get_cells {u_csr_port.u_reset_sync.stage1*}]
 set_false_path -hold -from [get_cells {u_slot_timer.reset_hold*}] -to [get_cells {u_csr_port.u_reset_sync.stage1*}]
 set_max_delay 833 -ignore_clock_latency -from [get_cells {u_csr.ack_rdata*}] -to [get_cells {u_csr_port.csr_rdata*}]

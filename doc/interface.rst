@@ -154,10 +154,18 @@ Access timing
    cycle 10.
 3. Once performed (for ``RB_ADDR``, once the data are loaded), and while the
    synchronized request is still high, the acknowledge level rises, passes
-   two ``cfg_clk`` flops and a third that drives ``csr_ack``. ``csr_rdata`` is
-   loaded on the same edge.
-4. When the synchronized request falls, the acknowledge level falls, and
-   ``csr_ack`` follows three ``cfg_clk`` edges later.
+   two ``cfg_clk`` flops and a third that drives ``csr_ack``, which rises only
+   while the request flop is high. ``csr_rdata`` is loaded on the same edge.
+   ``csr_ack`` rises once for each request and stays high until step 4.
+4. When the synchronized request falls, the acknowledge level and the request
+   echo (the synchronized request, one ``sched_clk`` flop later) fall on the
+   same edge. The echo passes two ``cfg_clk`` flops of its own, and ``csr_ack``
+   falls three ``cfg_clk`` edges after both levels.
+5. The request flop takes a new request only while ``csr_ack``, the
+   synchronized acknowledge level and the synchronized echo are all low.
+6. You may lower ``csr_req`` before ``csr_ack`` to abandon an access. It is
+   dropped if not yet performed, otherwise completed, and no ``csr_ack`` is
+   given for it; the next request gets only its own acknowledge.
 
 Where requests meet
 -------------------
@@ -194,6 +202,15 @@ Register access around ``sched_rst_n``            Not performed or acknowledged
                                                   rising after the reset
 Register access around ``cfg_rst_n``              Dropped if not yet performed,
                                                   else completed unacknowledged
+``csr_req`` lowered before ``csr_ack``            Dropped if not yet performed,
+                                                  else completed; no ``csr_ack``
+                                                  is given for it, and the next
+                                                  request gets only its own
+                                                  acknowledge
+``CFG_STATUS`` clear around ``sched_rst_n``       A reset that begins after the
+                                                  clearing write's ``csr_req``
+                                                  rose stays recorded in
+                                                  SCHED_RESET
 Backpressure around the issue cycle               Sampled in cycle 10 or
                                                   earlier: no grant in this
                                                   slot; in 11 to 14: no edge in
@@ -219,7 +236,9 @@ within three ``sched_clk`` cycles and four ``cfg_clk`` cycles of the fall of
 ``sched_rst_n`` and stays set until it is cleared or ``cfg_rst_n`` resets it.
 When both resets overlap, the bit is set if ``sched_rst_n`` rises three or
 more ``cfg_clk`` cycles after ``cfg_rst_n``, and clear if it rises before
-``cfg_rst_n``. In between it may read either.
+``cfg_rst_n``. In between it may read either. A ``sched_clk`` reset that
+begins after the ``csr_req`` of a clearing write rose stays recorded in
+SCHED_RESET.
 
 The outputs of the ``sched_clk`` domain go low within three ``sched_clk``
 cycles of the fall of ``sched_rst_n`` (two synchronizer flops and the output
@@ -230,3 +249,5 @@ One case needs care. The ``sched_clk`` side copies a request only on a rising
 edge of the synchronized request. After a reset of the ``sched_clk`` domain a
 request that was already high when the reset ended is seen as rising, because
 the synchronizer restarts from 0, and is performed once the block is active.
+Where ``csr_ack`` was already given for it, ``csr_ack`` stays high and is not
+given again.

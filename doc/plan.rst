@@ -398,7 +398,10 @@ The register file lives in the ``sched_clk`` domain and is reached over a
 four-phase request/acknowledge port in the ``cfg_clk`` domain: you raise
 ``csr_req`` with ``csr_addr``, ``csr_write`` and ``csr_wdata`` held, wait for
 ``csr_ack``, read ``csr_rdata`` while ``csr_ack`` is high, lower ``csr_req``,
-and wait for ``csr_ack`` to fall before the next request.
+and wait for ``csr_ack`` to fall before the next request. You may lower
+``csr_req`` before ``csr_ack`` to abandon an access. It is dropped if not yet
+performed, otherwise completed, and no ``csr_ack`` is given for it; the next
+request gets only its own acknowledge.
 
 ``csr_req`` passes through a two-flop synchronizer into ``sched_clk``. On the
 rising edge of the synchronized request, while no access is pending, the
@@ -408,14 +411,22 @@ at that cycle: a write changes its register from cycle 0 of the next slot, and
 a read takes the register's value as it is in cycle 15. A write of ``RB_ADDR``
 is complete when its readback data have been loaded. The acknowledge level
 then rises in ``sched_clk``, crosses back through a two-flop synchronizer, and
-``csr_ack`` and ``csr_rdata`` change on the same ``cfg_clk`` edge. The
-acknowledge falls after the synchronized request falls.
+``csr_ack`` and ``csr_rdata`` change on the same ``cfg_clk`` edge, once for
+each request and only while that request is up. The acknowledge level falls
+after the synchronized request falls, and the synchronized request returns to
+``cfg_clk`` through a two-flop synchronizer of its own. ``csr_ack`` stays high
+until the request has fallen and both returned levels are seen low, and a new
+request is passed to the ``sched_clk`` side only while ``csr_ack`` and both
+returned levels are low.
 
 If the synchronized request falls before the copy has been performed, the
 access is dropped and never performed. If it falls after that, the access
 completes and no acknowledge is given for it. A new request is copied only
 after the previous access has been performed or dropped and its request has
 fallen, so an acknowledge always belongs to the request that it answers.
+
+A ``sched_clk`` reset that begins after the ``csr_req`` of a clearing write
+rose stays recorded in SCHED_RESET.
 
 Because every access is performed at a slot boundary, the masks, thresholds
 and readback address change only there, and the slot in which an access takes

@@ -33,7 +33,7 @@ def main():
     parser.add_argument("--check", action="store_true", help="fail if a written file is out of date")
     args = parser.parse_args()
     stale = 0
-    for mode, expected in (("func", 9), ("shift", 5)):
+    for mode, expected in (("func", 10), ("shift", 6)):
         source = Path(f"constraints/bolan_sched_{mode}.sdc")
         target = Path(f"constraints/bolan_sched_1g2_{mode}.sdc")
         text, count = grade_text(source)
