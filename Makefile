@@ -190,7 +190,7 @@ $(RESULTS)/6_final.gds: $(SIGNATURES)/gds
 eco: $(RESULTS)/7_eco.gds
 eco-database: $(RESULTS)/7_eco.spef
 
-ECO_INPUTS := $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(ROUTE_HOOKS) flow/eco.tcl tools/tools.mk
+ECO_INPUTS := $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(ROUTE_HOOKS) $(SETTINGS) flow/eco.tcl tools/tools.mk
 $(SIGNATURES)/7_eco: FORCE | $(RESULTS)/6_final.odb
 	$(call signature,$(ECO_INPUTS),)
 
@@ -277,7 +277,7 @@ $(VERIF)/netlist/bolan_sched.v: FORCE
 
 equiv: $(NETLIST)
 	tools/equiv.sh --netlist $(NETLIST) --synth $(EQUIV_SYNTH) --rtl '$(EQUIV_RTL)' --build $(VERIF)/equiv \
-		--threads $(VERIF_THREADS) --wall $(EQUIV_WALL)
+		--platform $(PLATFORM_DIR) --threads $(VERIF_THREADS) --wall $(EQUIV_WALL) --signature $(SIGNATURES)/synth
 
 startup:
 	STARTUP_BUILD=$(VERIF)/startup STARTUP_THREADS=$(VERIF_THREADS) STARTUP_RTL_DIR='$(STARTUP_RTL_DIR)' \
@@ -300,5 +300,8 @@ include eco/eco.mk
 # Release 1.2, the spare cells, and the metal-only trial
 include spares/spares.mk
 
-# Release 2.0, the 1.2 GHz grade
+# Register port mend, and release 1.3, the 1.1 GHz grade laid out with it
+include port/port.mk
+
+# The 1.2 GHz grade, releases 2.0 and 2.1
 include grade/grade.mk

@@ -458,3 +458,63 @@ scale with the clock, so the IR estimate is 2.80% to 2.91%, and M6 only
 spreads current; every DRC window takes about 28 seeds at even odds, so the
 hand-off runs at least ten further seeds; the grade's synthesis must stay
 below about 110,000 cells.
+
+Register port mend (releases 1.3 and 2.1)
+-----------------------------------------
+
+Two faults of the register port were found after release 2.0, in the RTL of
+every release, and the layout work for the mend found two more points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 4 30 26
+
+   * - Item
+     - Failing case
+     - Sev.
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - A write is performed in cycle 15 and its ``csr_req`` is lowered in
+       the next ``sched_clk`` cycle, before ``csr_ack``. The acknowledge level
+       still rises, since the synchronized request is still high, and the
+       ``cfg_clk`` side raises ``csr_ack`` from it while the next request is
+       up: a read takes 0 and is dropped, a write is acknowledged and lost.
+     - S
+     - The ``cfg_clk`` side takes a new request only once ``csr_ack``, the
+       synchronized acknowledge and a returned echo of the synchronized
+       request are all low, and raises ``csr_ack`` once a request and only
+       while it is up (specification, section Register port mend).
+     - Bench run ``cfg_reset``, sixteen withdrawal groups, failing on
+       ``rtl/`` and passing on both copies with the mend (run *Register port
+       mend*).
+   * - P2
+     - A ``CFG_STATUS`` clear is overtaken by a four-cycle ``sched_rst_n``.
+       The request, still high, is copied again after the reset, and its
+       acknowledge clears the bit that the reset set: software finds no
+       reset and never writes the masks again.
+     - S
+     - A flop marks a scheduler reset seen since the request rose, and a
+       marked request clears nothing. ``csr_ack``, once given, stays high
+       until the request falls, so a re-performed access is not acknowledged
+       twice.
+     - Bench run ``sched_reset``, nine clears in three phases, failing on
+       ``rtl/`` and passing with the mend (run *Register port mend*).
+   * - P3
+     - The spare plan keeps dense points only inside the dense region and
+       base points only outside it. At the region's edge four ingress
+       registers of the 1.1 GHz grade's new layout lay 10.1 to 11.2 um from
+       every group, and the plan failed its 10 um bar.
+     - M
+     - The dense lattice reaches one pitch beyond the region, and a base
+       point stands wherever no dense point lies within half a base pitch.
+     - The plans of both grades' layouts (run *Register port mend*).
+   * - P4
+     - Sign-off read the hold of a memory write-data input of the 1.1 GHz
+       grade's layout 0.5 ps under zero, where the flow's estimate read more
+       than its 6 ps margin. The memory's clock comes late through its own
+       gate with slow edges.
+     - M
+     - The timing ECO gives the memories' clock pins 14 ps of hold
+       uncertainty (the clock's 8 ps and 6 ps more) for both grades.
+     - Sign-off's slack check on both layouts (run *Register port mend*).

@@ -1147,3 +1147,104 @@ shift through all 16 chains with every flop on a chain, start-up from X, the
 bound, and the reset-state run. For the hand-off the drc check runs again with
 at least ten further seeds on the grade's final GDS, and the record lists the
 windows drawn and never drawn.
+
+
+Register port mend
+------------------
+
+Releases 1.3 (1.1 GHz) and 2.1 (1.2 GHz) carry one change to the register
+port, so that the rules of `Register port`_ hold for a request that is
+lowered before its acknowledge and for a clearing write of ``CFG_STATUS``
+around a ``sched_clk`` reset. The change is ``port/register_port.patch``,
+applied to both grades' copies after their own patches. ``rtl/`` stays
+release 1.0's.
+
+==================  ============================================================
+Module              Change
+==================  ============================================================
+``bolan_csr``       Returns the synchronized request one flop later
+                    (``request_last``) as the request echo, which falls on the
+                    edge that lowers the acknowledge level
+``bolan_csr_port``  A two-flop synchronizer for the echo. The request flop
+                    takes a new request only while ``csr_ack`` and both
+                    returned levels are low. ``csr_ack`` rises only while the
+                    request flop is high, once for each request, and falls
+                    once the request has fallen and both returned levels read
+                    low. A flop marks a scheduler reset seen since the request
+                    rose, and a marked request clears no SCHED_RESET.
+``bolan_sched``     Wiring of the echo
+==================  ============================================================
+
+The change adds three flops. Because the echo and the acknowledge level fall
+on the same ``sched_clk`` edge and the echo is high whenever the acknowledge
+level is, both synchronized levels reading low means that no acknowledge of an
+earlier request is still crossing. A master that waits for ``csr_ack`` to fall
+is never held back, since ``csr_ack`` falls only once both levels read low. A
+request that is up through a ``sched_clk`` reset is still copied and performed
+again after it, as before, but ``csr_ack`` once given stays high until the
+request falls. The model takes the rule for withdrawn accesses
+(``port/model.patch``), and ``port/model_check.py`` checks it on each copy.
+
+Layouts
+~~~~~~~
+
+The three new flops need clock, scan and placement, which a base-layer ECO
+on the routed databases would have to add outside the 16 chains. Both grades
+are therefore laid out again from their copies by the whole flow, each at its
+own constraints and limits and with the 1.2 GHz grade's layout settings
+(``grade/flow.mk``). The 1.1 GHz grade's build (``port/port.mk``, ``make
+grade11-<target>``) plans from release 1.0's netlist, as the 1.2 GHz grade's
+does, so both keep release 1.2's outline, memories, pins and M7 straps. Their
+targets are those of releases 1.2 and 2.0: slack in both modes at every
+corner, at most five single-track edges of global-route overflow, no router
+violation, the drop at most 3%, and SIGNOFF PASS.
+
+Each layout gets a spare stage by release 1.2's method, RVT for the 1.1 GHz
+grade and LVT for the 1.2 GHz grade, with one change to the lattice: the dense
+lattice reaches one dense pitch beyond its region, and a base point stands
+wherever no dense point lies within half a base pitch. With dense points only
+inside the region and base points only outside it, the edge of the region
+left a hole in which four ingress registers of the 1.1 GHz grade's layout lay
+10.1 to 11.2 um from every group. Derived by ``make grade11-spare-plan`` and
+``make grade-spare-plan`` from the two ``7_eco.def``:
+
+=====================================  ===========  ===========
+Groups                                 Release 1.3  Release 2.1
+=====================================  ===========  ===========
+Within 15 um of the kept and used      54           71
+flags, 9 um pitch
+Rest of the dense region, 9 um         164          162
+Base lattice and the dense fringe      106          90
+Total groups                           324          323
+Cells                                  5,832        5,814
+Share of the free fill                 7.0%         7.2%
+Register reach to the nearest point    9.31 um      9.43 um
+=====================================  ===========  ===========
+
+Targets of the spare stages, goals of ``signoff/bolan_sched_1g1.toml`` and
+``signoff/bolan_sched_1g2.toml``, written before the stages ran on the
+release builds:
+
+=====================  ==============  ============================================
+Figure                 Target          Derivation
+=====================  ==============  ============================================
+Cells added            5,832 / 5,814   18 cells a group
+Cells removed          0               only fill is taken out
+Start cells moved      0               only spares are placed
+Start cells resized    0               nothing is repaired
+Nets routed again      2,916 / 2,907   nine a group, three times release 1.2's
+                                       rate of 2.96 a group (879 nets for 297)
+=====================  ==============  ============================================
+
+Sign-off set-up
+~~~~~~~~~~~~~~~
+
+``signoff/bolan_sched_1g1.toml`` (``bolan_sched-1g1``) signs off release 1.3
+with release 1.2's locked limits, and ``signoff/bolan_sched_1g2.toml``
+(``bolan_sched-1g2``) release 2.1 with the 1.2 GHz grade's. Each names its
+grade's copy as the design, that copy's synthesis as ``files.synth`` and its
+spared DEF and GDS, with a frozen table against its own ``7_eco.def`` that
+keeps ports, pins, pin order, outline, clock tree and placement. The two
+grades must be interchangeable in the chip: sign-off's frozen check alone
+compares release 2.1's spared DEF with release 1.3's (ports, pins, pin order,
+outline), and the two abstracts must have the same outline and pins.

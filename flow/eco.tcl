@@ -19,6 +19,18 @@ foreach scene [sta::scenes] {
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use {HB*xp67_ASAP7_75t_*}
 
+# Hold into the memories: sign-off read a memory input 0.5 ps under zero where this
+# estimate read more than the flow's margin over, so their clock pins take more hold
+# uncertainty here, in ps, than the clock's own
+if {[env_var_exists_and_non_empty ECO_MEMORY_HOLD_UNCERTAINTY]} {
+    set memory_clocks {}
+    foreach memory [get_cells -hierarchical -filter "ref_name == fakeram_32x46"] {
+        lappend memory_clocks [get_pins "[get_full_name $memory]/clk"]
+    }
+    set_clock_uncertainty -hold $::env(ECO_MEMORY_HOLD_UNCERTAINTY) $memory_clocks
+    puts "eco: hold uncertainty $::env(ECO_MEMORY_HOLD_UNCERTAINTY) ps at [llength $memory_clocks] memory clock pins"
+}
+
 # Leave a clean database alone; the Makefile then copies the final files. Hold counts
 # as clean only with the flow's margin in hand: sign-off read a memory input 2 ps
 # under zero where this estimate read 0.5 ps over.

@@ -1,4 +1,4 @@
-# BOLAN-SCHED flow settings, 1.2 GHz grade
+# BOLAN-SCHED flow settings of the grades' layouts
 
 # Floorplan
 # Every wire that crosses the ingress band passes the back-to-back memory pair in the
@@ -27,3 +27,10 @@ export CTS_TREE_VT = SL
 # strap limit, so the grid's M5 straps take the channels' 0.216 um width in place of
 # 0.12 um, about 3.5% more of M5's tracks (run *1.2 GHz grade closure*, attempt 6).
 export PDN_GRID_M5_WIDTH = 0.216
+
+# Timing ECO
+# Sign-off read the hold of a memory write-data input of the 1.1 GHz grade's layout
+# 0.5 ps under zero where the flow read more than its 6 ps margin: the memory's clock
+# arrives through its own gate, late and with slow edges. The memories' clock pins
+# take 14 ps of hold uncertainty in the ECO, the clock's 8 ps and 6 ps more.
+export ECO_MEMORY_HOLD_UNCERTAINTY = 14

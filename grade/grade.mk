@@ -1,8 +1,8 @@
-# Release 2.0: the 1.2 GHz grade
+# The 1.2 GHz grade: release 2.0, and release 2.1 with the register port mend
 
 GRADE := build/grade
 GRADE_SRC := $(GRADE)/src
-GRADE_PATCHES := $(sort $(wildcard grade/*.patch))
+GRADE_PATCHES := $(sort $(wildcard grade/*.patch)) $(PORT_PATCHES)
 GRADE_RTL := $(addprefix $(GRADE_SRC)/,$(sort $(wildcard rtl/*.sv)))
 GRADE_SDC := constraints/bolan_sched_1g2_func.sdc
 GRADE_SHIFT_SDC := constraints/bolan_sched_1g2_shift.sdc
@@ -27,7 +27,7 @@ grade-constraints:
 grade-constraints-check:
 	$(PYTHON) grade/grade_sdc.py --check
 
-# Copy of the sources with release 1.1's patches and then the grade's, and its vectors
+# Copy of the sources with release 1.1's patches, the grade's and the mend, and its vectors
 grade-source: $(GRADE_SRC)/tests/cases/workload.vec
 
 $(SIGNATURES)/grade_source: FORCE

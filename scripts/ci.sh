@@ -4,12 +4,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-CONFIG=signoff/bolan_sched.toml
-ECO_CONFIG=signoff/bolan_sched_eco.toml
-SPARES_CONFIG=signoff/bolan_sched_spares.toml
-TRIAL_CONFIG=signoff/bolan_sched_metal_trial.toml
+GRADE11_CONFIG=signoff/bolan_sched_1g1.toml
 GRADE_CONFIG=signoff/bolan_sched_1g2.toml
-RESULTS=build/flow/orfs/results/asap7/bolan_sched/base
+GRADE11_RESULTS=build/grade11/flow/orfs/results/asap7/bolan_sched/base
 GRADE_RESULTS=build/grade/flow/orfs/results/asap7/bolan_sched/base
 OUT=build/ci
 mkdir -p "$OUT"
@@ -96,136 +93,84 @@ if [ $failed -ne 0 ]; then
     exit 1
 fi
 
-# Function checks on the RTL run beside the flow, on 4 of the 15 cores, release 1.0's and
-# release 1.1's on the patched copy
-background function signoff_step "$CONFIG" "$OUT/function.signoff.log" --only lock,design,bench,coverage,mutants -j 4 \
-    --out build/signoff/ci_function
-step eco_source make eco-source
-background eco_function signoff_step "$ECO_CONFIG" "$OUT/eco_function.signoff.log" \
-    --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_eco_function
-
-# The 1.2 GHz grade's copy, its constraints and its reset-state run, which must fail on
-# release 1.1's copy at the grade's period
+# Each grade's copy, with sign-off's function checks on it beside the flow, on 3 cores each
+step grade11_source make grade11-source
+background grade11_function signoff_step "$GRADE11_CONFIG" "$OUT/grade11_function.signoff.log" \
+    --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/ci_grade11_function
 step grade_source make grade-source grade-constraints-check
 background grade_function signoff_step "$GRADE_CONFIG" "$OUT/grade_function.signoff.log" \
     --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/ci_grade_function
+
+# The model's rule for withdrawn accesses, on both copies
+step model_check make port-model-check
+
+# The 1.2 GHz grade's reset-state run, which must fail on release 1.1's copy at its period
 step grade_reset_state make grade-reset-state
 step grade_reset_state_unchanged bash -c '! make grade-reset-state-unchanged > build/ci/reset_state_unchanged.out 2>&1 && \
     grep -q "^RESET_STATE FAIL: [1-9]" build/ci/reset_state_unchanged.out'
 
-# Flow at full size through placement and the placed DEF, on 8 cores
-step place make place
+# The 1.1 GHz grade's flow at full size through placement, on 8 cores, its early check of
+# the constraints and taps beside the rest, then routing with no overflow and no router
+# violation, the timing ECO and the spare stage with its record
+step grade11_place make grade11-place
+background grade11_early signoff_step "$GRADE11_CONFIG" "$OUT/grade11_early.signoff.log" \
+    --early "$GRADE11_RESULTS/3_place.def" -j 2 --out build/signoff/ci_grade11_early
+step grade11_route make grade11-eco-database
+step grade11_spares make grade11-spare-plan grade11-spare-layout grade11-spare-gds grade11-spare-record
 
-# Constraints and taps on the placed design, beside the rest of the flow
-background early signoff_step "$CONFIG" "$OUT/early.signoff.log" --early "$RESULTS/3_place.def" -j 4 \
-    --out build/signoff/ci_early
+# Sign-off's routing check, and its placement, frozen, slack, bench and goals checks, on
+# the spared layout beside the 1.2 GHz grade's flow. The routing check works through its
+# windows one after another for about 17 minutes, so it runs on its own. Unconstrained
+# ends and exceptions that match nothing are judged by the early check.
+background grade11_routing signoff_step "$GRADE11_CONFIG" "$OUT/grade11_routing.signoff.log" --only routing -j 4 \
+    --out build/signoff/ci_grade11_routing
+background grade11_layout signoff_step "$GRADE11_CONFIG" "$OUT/grade11_layout.signoff.log" \
+    --only placement,frozen,slack,bench,goals -j 4 --out build/signoff/ci_grade11_layout
 
-# Placed timing and routability, on 2 cores beside the flow
-background report make report REPORT_THREADS=2
-
-# Clock tree, routing with no overflow and no router violation, and the timing ECO
-step route make eco-database
-
-# Placement, macros, supplies, routing and slack of the routed design, beside the GDS and
-# the checks below; a failure passes only where tb/pending lists it. Unconstrained
-# ends and exceptions that match nothing are judged by the early check: on the routed
-# design, with parasitics, those two checks took another 37 minutes. The routing check
-# works through its windows one after another on 4 threads for about 17 minutes, so it
-# starts first, in a run of its own, beside the six timing runs of the slack check.
-background routing signoff_step "$CONFIG" "$OUT/routing.signoff.log" --only routing -j 4 \
-    --out build/signoff/ci_routing
-background layout signoff_step "$CONFIG" "$OUT/layout.signoff.log" --only placement,macros,grid,slack -j 6 \
-    --out build/signoff/ci_layout
-
-# The grade's flow at full size through placement, its early check, then routing and
-# the timing ECO, on 8 cores after release 1.0's
+# The same flow for the 1.2 GHz grade
 step grade_place make grade-place
 background grade_early signoff_step "$GRADE_CONFIG" "$OUT/grade_early.signoff.log" \
-    --early "$GRADE_RESULTS/3_place.def" -j 4 --out build/signoff/ci_grade_early
+    --early "$GRADE_RESULTS/3_place.def" -j 2 --out build/signoff/ci_grade_early
 step grade_route make grade-eco-database
-
-# GDS of the routed design, with no shape above M7
-step gds make eco
-
-# Release 1.1: the patched RTL's synthesis and the ECO on release 1.0's database
-step eco make eco-synth eco-layout eco-gds
-
-# Release 1.2: the spare stage on release 1.1's database, with its record; and the
-# metal-only trial, the spare stage on release 1.0's database and release 1.1's change
-# made from its spares
-step spares make spare-plan spare-layout spare-gds spare-record
-step trial make trial-spares trial-metal
-
-# Floorplan, scan and grid targets of the placed and the routed design, and the layers of the GDS
-collect report
-step floorplan make check
-step targets make check CHECK_DEF="$RESULTS/7_eco.def" CHECK_STAGE=final
-step layers make layers
-
-# Equivalence of the routed netlist with the RTL
-step equivalence make equiv VERIF_ODB="$RESULTS/7_eco.odb"
-
-# Scan shift through every chain of the routed netlist
-step scan make scan VERIF_ODB="$RESULTS/7_eco.odb"
-
-# Four-state start-up through each reset, and the update to condition-bit bound
-step startup make startup
-step bound make bound
-
-# The same own checks on the ECO's layout, its netlist and the patched RTL
-step eco_targets make eco-targets
-step eco_layers make eco-layers
-step eco_equivalence make eco-equiv
-step eco_scan make eco-scan
-step eco_startup make eco-startup
-step eco_bound make eco-bound
-
-# And on the spared layout; its RTL is release 1.1's, whose start-up and bound ran above
-step spare_targets make spare-targets
-step spare_layers make spare-layers
-step spare_scan make spare-scan
-
-# Collect the layout and routing checks
-collect layout
-collect routing
-
-# Release 1.2: frozen start, slack, the bench for the goals' throughput, the placement
-# check for the goal on the die area, and the goals; the trial's frozen check beside it.
-# Release 1.1's own layout runs left CI with the grade: release 1.2 carries its ECO, and
-# all four sign-off runs at once took more than the machine's 47 GB.
-background spares_layout signoff_step "$SPARES_CONFIG" "$OUT/spares_layout.signoff.log" \
-    --only placement,frozen,slack,bench,goals -j 6 --out build/signoff/ci_spares_layout
-background trial_frozen signoff_step "$TRIAL_CONFIG" "$OUT/trial_frozen.signoff.log" --only frozen -j 2 \
-    --out build/signoff/ci_trial_frozen
-# Hand mutants of the two merge lines that release 1.1 changes, on the patched bench
-background eco_mutants make eco-mutants
-
-# The grade's spare stage on its routed database, with its record, and its own checks
 step grade_spares make grade-spare-plan grade-spare-layout grade-spare-gds grade-spare-record
-step grade_targets make grade-spare-targets
-step grade_layers make grade-spare-layers
-step grade_scan make grade-spare-scan
-step grade_startup make grade-startup STARTUP_RTL_DIR=build/grade/src/rtl
-step grade_bound make grade-bound BOUND_RTL_DIR=build/grade/src/rtl
-collect spares_layout
-collect trial_frozen
-collect eco_mutants
 
-# The grade's routing, frozen start, slack, bench, placement and goals on its spared layout
+# The 1.1 GHz grade's own checks: floorplan, scan and grid targets of the placed and the
+# spared design, the layers of the GDS, equivalence of the timing ECO's and the spared
+# netlists with the copy's RTL, scan shift, start-up from X and the condition-bit bound
+step grade11_floorplan make grade11-check
+step grade11_targets make grade11-spare-targets
+step grade11_layers make grade11-spare-layers
+step grade11_equivalence make grade11-equiv VERIF_ODB="$GRADE11_RESULTS/7_eco.odb"
+step grade11_spare_equivalence make grade11-spare-equiv
+step grade11_scan make grade11-spare-scan
+step grade11_startup make grade11-startup STARTUP_RTL_DIR=build/grade11/src/rtl
+step grade11_bound make grade11-bound BOUND_RTL_DIR=build/grade11/src/rtl
+collect grade11_layout
+collect grade11_routing
+
+# The 1.2 GHz grade's sign-off layout checks, and the same own checks beside them, with
+# the hand mutants of the two merge lines that release 1.1 changed
 background grade_routing signoff_step "$GRADE_CONFIG" "$OUT/grade_routing.signoff.log" --only routing -j 4 \
     --out build/signoff/ci_grade_routing
 background grade_layout signoff_step "$GRADE_CONFIG" "$OUT/grade_layout.signoff.log" \
-    --only placement,frozen,slack,bench,goals -j 6 --out build/signoff/ci_grade_layout
+    --only placement,frozen,slack,bench,goals -j 4 --out build/signoff/ci_grade_layout
+background eco_mutants make eco-mutants
+step grade_floorplan make grade-check
+step grade_targets make grade-spare-targets
+step grade_layers make grade-spare-layers
+step grade_equivalence make grade-equiv VERIF_ODB="$GRADE_RESULTS/7_eco.odb"
+step grade_spare_equivalence make grade-spare-equiv
+step grade_scan make grade-spare-scan
+step grade_startup make grade-startup STARTUP_RTL_DIR=build/grade/src/rtl
+step grade_bound make grade-bound BOUND_RTL_DIR=build/grade/src/rtl
 collect grade_layout
 collect grade_routing
+collect eco_mutants
+
+# Collect the early and the function checks
+collect grade11_early
 collect grade_early
-
-# Collect the early sign-off
-collect early
-
-# Collect the function checks, then the grade's on its copy
-collect function
-collect eco_function
+collect grade11_function
 collect grade_function
 
 echo "ci: logs in $OUT, done in $SECONDS s"

@@ -18,7 +18,7 @@ reason = "the grade's spare stage adds spare groups to its own routed database f
 # Spare stage targets of the specification
 [[goal]]
 figure = "cells_added"
-max = 5526
+max = 5814
 
 [[goal]]
 figure = "cells_removed"
@@ -34,7 +34,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2750
+max = 2907
 
 # Kit trimmed to M7 at build time
 [platform]
@@ -108,8 +108,8 @@ reason = "address, direction and data are held by the four-phase handshake and c
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_csr.ack_level*", "u_slot_timer.reset_hold*"]
-reason = "the acknowledge level and the scheduler reset state cross into cfg_clk through two-flop synchronizers"
+from = ["u_csr.ack_level*", "u_csr.request_last*", "u_slot_timer.reset_hold*"]
+reason = "the acknowledge level, the request echo and the scheduler reset state cross into cfg_clk through two-flop synchronizers"
 
 [[crossing]]
 scheme = "qualified"

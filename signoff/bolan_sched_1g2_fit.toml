@@ -8,13 +8,13 @@ synth = "build/grade/flow/synth/bolan_sched.v"
 def = "build/grade/flow/orfs/results/asap7/bolan_sched/base/9_spares.def"
 gds = "build/grade/flow/orfs/results/asap7/bolan_sched/base/9_spares.gds"
 
-# Release 1.2's final layout: the grade takes its place in the chip, so its ports, pins,
-# pin order and outline must be release 1.2's. Everything inside is the grade's own.
-# Run with --only frozen; the grade's whole run is signoff/bolan_sched_1g2.toml.
+# The 1.1 GHz grade's spared layout: either grade takes the same place in the chip, so
+# the ports, pins, pin order and outline must be equal. Everything inside is each grade's
+# own. Run with --only frozen; the grade's whole run is signoff/bolan_sched_1g2.toml.
 [frozen]
-start = "build/flow/orfs/results/asap7/bolan_sched/base/9_spares.def"
+start = "build/grade11/flow/orfs/results/asap7/bolan_sched/base/9_spares.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the 1.2 GHz grade is a new implementation inside release 1.2's outline, pins and supply straps"
+reason = "the two grades are separate implementations inside one outline, with the same pins and supply straps"
 
 # Kit trimmed to M7 at build time
 [platform]
@@ -88,8 +88,8 @@ reason = "address, direction and data are held by the four-phase handshake and c
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_csr.ack_level*", "u_slot_timer.reset_hold*"]
-reason = "the acknowledge level and the scheduler reset state cross into cfg_clk through two-flop synchronizers"
+from = ["u_csr.ack_level*", "u_csr.request_last*", "u_slot_timer.reset_hold*"]
+reason = "the acknowledge level, the request echo and the scheduler reset state cross into cfg_clk through two-flop synchronizers"
 
 [[crossing]]
 scheme = "qualified"

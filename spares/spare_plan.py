@@ -6,7 +6,8 @@ square lattices over the rows: a base lattice over the whole standard-cell area
 and a dense lattice over the region within REACH um of the merge's kept, used,
 issue and grant registers and of the register file. A point counts only where
 it lies on a row segment, so points over the memories are dropped. Inside the
-dense region only the dense lattice stands, outside it only the base lattice.
+dense region only the dense lattice stands, with a base point only where no dense point lies within half
+a base pitch; outside it only the base lattice stands.
 
 It writes the points as a Tcl list for the spare stage, and a report with the
 group count by region, the cells and their area against the free fill, and the
@@ -279,14 +280,20 @@ def main():
                 points.append((x, y))
         return points
 
+    # The dense lattice reaches one pitch beyond the region, and the base lattice stands
+    # wherever no dense point lies within half its pitch, so that the edge of the region
+    # leaves no hole between the two lattices
     groups = []
     for x, y in lattice(args.dense_pitch):
         if dense_seeds.within(x, y, args.reach):
             region = "flags" if flag_seeds.within(x, y, args.reach) else "merge"
             groups.append((x, y, region))
-    for x, y in lattice(args.base_pitch):
-        if not dense_seeds.within(x, y, args.reach):
+        elif dense_seeds.within(x, y, args.reach + args.dense_pitch):
             groups.append((x, y, "base"))
+    dense_points = Points([(x, y) for x, y, _ in groups], args.base_pitch / 2)
+    base_points = [(x, y, "base") for x, y in lattice(args.base_pitch)
+                   if not dense_points.within(x, y, args.base_pitch / 2)]
+    groups += base_points
     counts = {region: sum(1 for g in groups if g[2] == region) for region in ("flags", "merge", "base")}
 
     # Each group's cells in the fill around an anchor near its lattice point

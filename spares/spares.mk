@@ -79,6 +79,12 @@ spare-layers: spare-gds
 spare-scan: spare-layout
 	$(MAKE) --no-print-directory scan $(SPARE_VERIF_VARS)
 
+# Equivalence of the spared netlist with the build's own RTL and synthesis, as the grades
+# build them
+.PHONY: spare-equiv
+spare-equiv: spare-layout
+	$(MAKE) --no-print-directory equiv $(SPARE_VERIF_VARS)
+
 # Metal-only trial: the spare stage on release 1.0's final database, then release 1.1's
 # merge change made from those spares alone
 TRIAL_SPARES := 8_trial_spares
