@@ -317,3 +317,34 @@ did not produce the figure. Each run has a record beside this file.
      - 1 single edge
      - 0
      - 128,325 / 19,198
+   * - :doc:`register_port_mend` release 1.3, first working build
+     - 5bab2b9, ``eco/*.patch`` and ``port/*.patch``
+     - timing ECO; spare plan failed (4 registers beyond 10 um), sign-off
+       hold -0.5 ps
+     - +3.8 (flow)
+     - 0.0
+     - +5.1 (flow), -0.5 (sign-off)
+     - 0
+     - 0
+     - 119,384 / 18,410
+   * - :doc:`register_port_mend` release 1.3 (1.1 GHz), release build of
+       ce06ba4
+     - 5bab2b9, ``eco/*.patch`` and ``port/*.patch``
+     - spare stage and sign-off: SIGNOFF PASS
+     - +3.5 (flow), +32.0 (sign-off)
+     - 0.0
+     - +4.8 (flow), +3.6 (sign-off)
+     - 0
+     - 0
+     - 125,323 / 18,912
+   * - :doc:`register_port_mend` release 2.1 (1.2 GHz), release build of
+       ce06ba4
+     - 5bab2b9, ``eco/*.patch``, ``grade/reset_hold.patch`` and
+       ``port/*.patch``
+     - spare stage and sign-off: SIGNOFF PASS
+     - +13.2 (flow), +35.3 (sign-off)
+     - 0.0
+     - +4.2 (flow), +2.7 (sign-off)
+     - 1 single edge
+     - 0
+     - 127,235 / 19,164
