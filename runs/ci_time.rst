@@ -201,3 +201,21 @@ passed 49 of 49 steps in 2,039 s (34.0 minutes), with 35.6 GB of memory at its
 peak by samples every 20 s. A first attempt stopped at its disk step (16 GB
 free, 25 GB needed) until old clones were removed. Later commits change only
 documents and records.
+
+Dry run of releases 1.3 and 2.1
+-------------------------------
+
+With releases 1.3 and 2.1, CI runs both grades' flows in place of release
+1.0's flow, release 1.1's ECO, release 1.2's spare stage and the metal-only
+trial, and adds the equivalence of each grade's timing ECO netlist and spared
+netlist with its copy's RTL and the model check: 38 steps. The dry run of
+commit ce06ba4 on a clean clone, with an empty home folder and the locked
+limits beside it, passed 38 of 38 steps in 2,285 s (38.1 minutes), with
+33.3 GB of memory at its peak by samples every 10 s. It started while the
+release build's last step (the abstracts, about 2 minutes) was still running.
+Times in seconds: release 1.3's place 189, route 342, spares 89; release 2.1's
+place 204, route 426, spares 87; the four equivalence steps 31 to 38 each;
+grade11_routing ended at 1,278, grade11_layout at 1,485, eco_mutants at 1,889,
+grade_routing at 2,066 and grade_layout at 2,285. The critical path is the two
+flows one after the other, then release 2.1's sign-off layout run. Later
+commits change only documents and records.
