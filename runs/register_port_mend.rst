@@ -295,6 +295,10 @@ working build of release 1.3 each proof took 34 to 42 s on 4 threads::
     equiv: synthesis to layout: verdict: EQUIVALENT (exit 0): ... instances dropped: 0 in the golden, 243894 in the candidate
     EQUIV PASS
 
+In the CI dry run of ce06ba4 the four steps (timing ECO and spared netlists
+of both grades) passed in 31 to 38 s each, and the dry run passed 38 of 38
+steps in 2,285 s (run :doc:`ci_time`).
+
 On a bad input, release 1.3's spared netlist against release 2.1's copy
 (whose slot timer holds its reset state two cycles longer), the first job
 ended ``NOT-EQUIVALENT (exit 1)`` after 354 s and the step failed.
