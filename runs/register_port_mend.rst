@@ -303,11 +303,23 @@ On a bad input, release 1.3's spared netlist against release 2.1's copy
 (whose slot timer holds its reset state two cycles longer), the first job
 ended ``NOT-EQUIVALENT (exit 1)`` after 354 s and the step failed.
 
+Release run of release 1.3
+--------------------------
+
+``signoff run signoff/bolan_sched_1g1.toml --release -j 4`` on the release
+build, after the CI dry run, took 3,402 s::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS bolan_sched-1g1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal those of the whole run.
+
 What was not run
 ----------------
 
-The release runs (``signoff run ... --release``) of releases 1.3 and 2.1 were
-not run. The DRC windows never drawn were not checked by the deck. The bench
+The release run of release 2.1 (``signoff run signoff/bolan_sched_1g2.toml
+--release``) was not run: it would have ended after the time left for this
+work. The DRC windows never drawn were not checked by the deck. The bench
 checks a withdrawal at 14 phases a period and spaces its accesses, so a
 stale acknowledge that arrived after a follower's planned perform but before
 its real one would be seen only by the read data. The mend's crossing
