@@ -24,6 +24,9 @@ module bolan_sched_tb;
   localparam int CHECK_PAIR = 9;
   localparam int CHECK_PORT = 10;
   localparam int CHECK_FILE = 11;
+  localparam int CHECK_EDGES = 12;
+  localparam int CHECK_FOLLOWER = 13;
+  localparam int CHECK_READBACK = 14;
 
   localparam real CFG_PERIOD = 5.0;
   localparam real CFG_FIRST_EDGE = 2.8;
@@ -72,6 +75,19 @@ module bolan_sched_tb;
   localparam int MODE_KEEP_ACK = 8;
   localparam int MODE_AT_ONCE = 16;
   localparam int MODE_ACROSS_RESET = 32;
+  localparam int MODE_DECIDED = 64;
+  localparam int MODE_EITHER = 128;
+  localparam int MODE_EXACT = 256;
+
+  // slots searched for a cfg_clk edge that gives an exact copy cycle
+  localparam int EXACT_SLOTS = 10;
+
+  localparam int RELEASE_AFTER_RESET = 1;
+  localparam int RELEASE_AT_EDGE = 2;
+
+  localparam int CASE_OTHER = 0;
+  localparam int CASE_ONE_EDGE = 1;
+  localparam int CASE_BEFORE_ACK = 2;
 
   logic sched_clk = 1'b0;
   logic cfg_clk = 1'b0;
@@ -217,6 +233,13 @@ module bolan_sched_tb;
   longint withdrawal_edge = -1;
   real ack_time = 0.0;
 
+  // withdrawals at cfg_clk edges
+  int edge_releases = 0;
+  bit withdrawn_performed = 1'b0;
+  int withdrawal_case = CASE_OTHER;
+  int last_withdrawn = -1;
+  int cases_seen [3][2];
+
   function automatic real sched_edge(longint e);
     return period_ns / 2.0 + real'(e) * period_ns;
   endfunction
@@ -258,6 +281,29 @@ module bolan_sched_tb;
       end
     end
     return best;
+  endfunction
+
+  // last capture edge whose copy is at or before the target
+  function automatic longint latest_capture(longint target, longint earliest);
+    longint m;
+    if (copy_cycle(earliest) > target) return -1;
+    m = earliest;
+    while (copy_cycle(m + 1) <= target) m++;
+    return m;
+  endfunction
+
+  // the planned cycle of the first slot in reach that a capture edge gives exactly
+  function automatic longint exact_capture(longint target, longint earliest);
+    longint m;
+    for (int s = 0; s < EXACT_SLOTS; s++) begin
+      m = latest_capture(target + s * SLOT, earliest);
+      if (m >= 0 && copy_cycle(m) == target + s * SLOT) return m;
+    end
+    return latest_capture(target, earliest);
+  endfunction
+
+  function automatic int phase_of(longint c);
+    return epoch_start >= 0 ? int'((c - epoch_start) % SLOT) : -1;
   endfunction
 
   // first few reports of each check
@@ -672,6 +718,7 @@ module bolan_sched_tb;
     bit seen;
     string name;
     string after;
+    logic [31:0] expected;
     name = access_name(k);
     after = "";
     if ((op_g[k] & MODE_AFTER_RESET) != 0) begin
@@ -683,11 +730,14 @@ module bolan_sched_tb;
       m = withdrawal_edge + 1;
       after = $sformatf(", after the withdrawal of access %0d", last_access);
       x = copy_cycle(m);
-      if (epoch_start < 0 || (x - epoch_start) / SLOT != (op_a[k] - epoch_start) / SLOT ||
-          (x - epoch_start) % SLOT == SLOT - 1)
+      if ((op_g[k] & MODE_DECIDED) != 0) cases_seen[withdrawal_case][op_b[k] != 0]++;
+      else if (epoch_start < 0 || (x - epoch_start) / SLOT != (op_a[k] - epoch_start) / SLOT ||
+               (x - epoch_start) % SLOT == SLOT - 1)
         report(CHECK_PORT, $sformatf("%s: copied in %s, outside the slot planned for it", name, where(x)));
     end else begin
-      m = choose_capture(op_a[k], cfg_index_now() + 2);
+      if ((op_g[k] & MODE_EXACT) != 0) m = exact_capture(op_a[k], cfg_index_now() + 2);
+      else if ((op_g[k] & MODE_DECIDED) != 0) m = latest_capture(op_a[k], cfg_index_now() + 2);
+      else m = choose_capture(op_a[k], cfg_index_now() + 2);
       if (m < 0) begin
         report(CHECK_PORT, $sformatf("%s: cannot reach its copy cycle %0d, previous access too slow", name, op_a[k]));
         m = cfg_index_now() + 2;
@@ -695,18 +745,20 @@ module bolan_sched_tb;
     end
     x = copy_cycle(m);
     drive_at(m - 1);
-    if (csr_ack !== 1'b0) report(CHECK_PORT, $sformatf("%s: csr_ack high before the request", name));
+    if (csr_ack !== 1'b0)
+      report((op_g[k] & MODE_DECIDED) != 0 ? CHECK_FOLLOWER : CHECK_PORT,
+             $sformatf("%s: csr_ack high before the request", name));
     csr_req = 1'b1;
     csr_write = op_b[k] != 0;
     csr_addr = op_c[k][7:0];
-    csr_wdata = op_d[k][31:0];
+    csr_wdata = op_b[k] != 0 ? op_d[k][31:0] : '0;
     ack_allowed = 1'b1;
     last_access = k;
     last_capture = m;
     if ((op_g[k] & MODE_NO_WAIT) != 0) return;
 
     // acknowledge only after the access has been performed
-    complete = op_f[k];
+    complete = (op_g[k] & MODE_DECIDED) != 0 ? perform_cycle(x) : op_f[k];
     earliest = sched_edge(complete + 1) + 2.0 * CFG_PERIOD - 0.01;
     latest = sched_edge(complete + 1) + 4.0 * period_ns + 5.0 * CFG_PERIOD;
 
@@ -731,12 +783,20 @@ module bolan_sched_tb;
       end
     end
     if (!seen) report(CHECK_PORT, $sformatf("%s: no csr_ack by %0.1f ns (performed in cycle %0d)", name, latest, complete));
+    else if (cfg_edge(m) < earliest && (op_g[k] & MODE_DECIDED) != 0)
+      report(CHECK_FOLLOWER, $sformatf("%s: csr_ack at %0.1f ns, before its own perform (cycle %0d) allows%s",
+                       name, cfg_edge(m), complete, after));
     else if (cfg_edge(m) < earliest)
       report(CHECK_PORT, $sformatf("%s: csr_ack at %0.1f ns, before its access (cycle %0d) could be acknowledged%s",
                        name, cfg_edge(m), complete, after));
     else begin
-      if ((op_g[k] & MODE_CHECK) != 0 && csr_rdata !== op_e[k][31:0])
-        report(CHECK_PORT, $sformatf("%s: csr_rdata expected %h got %h", name, op_e[k][31:0], csr_rdata));
+      expected = (op_g[k] & MODE_EITHER) != 0 && !withdrawn_performed ? op_d[k][31:0] : op_e[k][31:0];
+      if ((op_g[k] & MODE_CHECK) != 0 && csr_rdata !== expected) begin
+        if ((op_g[k] & MODE_EITHER) != 0)
+          report(CHECK_READBACK, $sformatf("%s: csr_rdata expected %h got %h, access %0d having been %s", name, expected,
+                                       csr_rdata, last_withdrawn, withdrawn_performed ? "performed" : "dropped"));
+        else report(CHECK_PORT, $sformatf("%s: csr_rdata expected %h got %h", name, expected, csr_rdata));
+      end
       accesses_done++;
     end
     ack_time = cfg_edge(m);
@@ -768,6 +828,10 @@ module bolan_sched_tb;
     a = last_access;
     if (a < 0 || csr_req !== 1'b1) fail_now($sformatf("release %0d: no request up", k));
     name = access_name(a);
+    if ((op_b[k] & RELEASE_AT_EDGE) != 0) begin
+      release_at_edge(k);
+      return;
+    end
 
     // never before the request was taken once
     t = sched_edge(op_a[k]) + period_ns / 4.0;
@@ -777,7 +841,7 @@ module bolan_sched_tb;
 
     // acknowledged and held: the acknowledge must fall
     if ((op_g[a] & MODE_KEEP_ACK) != 0) begin
-      if ((op_b[k] & 1) != 0 && !(reset_at >= 0 && sched_edge(reset_at) > ack_time))
+      if ((op_b[k] & RELEASE_AFTER_RESET) != 0 && !(reset_at >= 0 && sched_edge(reset_at) > ack_time))
         report(CHECK_PORT, $sformatf("%s: no sched_rst_n between its csr_ack and its release", name));
       csr_req = 1'b0;
       low = 1'b0;
@@ -805,6 +869,45 @@ module bolan_sched_tb;
     if (op_f[a] < 0 && seen >= perform_cycle(copy_cycle(last_capture)))
       report(CHECK_PORT, $sformatf("%s: withdrawal seen in cycle %0d, not before its perform in cycle %0d", name, seen,
                                    perform_cycle(copy_cycle(last_capture))));
+  endtask
+
+  // lower csr_req after its capture edge and a given number more, but no later than the
+  // second edge after the acknowledge level rose, and decide whether it was performed
+  task automatic release_at_edge(int k);
+    int a;
+    longint x;
+    longint done;
+    longint first;
+    longint last_high;
+    longint seen;
+    string name;
+    a = last_access;
+    name = access_name(a);
+    if (epoch_start < 0) fail_now($sformatf("%s: withdrawn in a reset", name));
+    x = copy_cycle(last_capture);
+    done = perform_cycle(x);
+
+    // The acknowledge level rises on the sched_clk edge after the one that performs the
+    // access, and csr_ack would follow on the third cfg_clk edge after that.
+    first = longint'($floor((sched_edge(done + 2) - CFG_FIRST_EDGE) / CFG_PERIOD)) + 1;
+    last_high = last_capture + op_c[k];
+    if (last_high > first + 1) last_high = first + 1;
+    drive_at(last_high);
+    if (csr_ack !== 1'b0) report(CHECK_PORT, $sformatf("%s: csr_ack high at its withdrawal", name));
+    csr_req = 1'b0;
+    ack_allowed = 1'b0;
+    withdrawal_edge = last_high + 1;
+    seen = copy_cycle(last_high + 1);
+    withdrawn_performed = seen > done;
+    last_withdrawn = a;
+    edge_releases++;
+    withdrawal_case = CASE_OTHER;
+    if (last_high == last_capture && phase_of(x) == SLOT - 2 && withdrawn_performed) withdrawal_case = CASE_ONE_EDGE;
+    if (last_high == first + 1) withdrawal_case = CASE_BEFORE_ACK;
+    $display("bench: %s: %s copied, high at %0d cfg_clk edges, seen low in cycle %0d, %s", where(x), name,
+             last_high - last_capture + 1, seen,
+             withdrawn_performed ? $sformatf("performed in cycle %0d", done) : "dropped");
+    if (withdrawal_case == CASE_BEFORE_ACK) $display("bench: lowered after the second edge that follows its acknowledge level rise");
   endtask
 
   task automatic run_cfg_reset(int k);
@@ -877,9 +980,25 @@ module bolan_sched_tb;
 
   initial begin : final_report
     real window_ns;
+    string follower;
     wait (header_done);
     wait (sched_done);
     if (!ops_done) report(CHECK_FILE, "register script did not finish");
+
+    // the faults that the edge withdrawals are aimed at must have been reached
+    if (edge_releases > 0)
+      for (int w = 0; w < 2; w++) begin
+        if (w != 0) follower = "write";
+        else follower = "read";
+        $display("bench: edge withdrawals before a %s: %0d at one edge in cycle 14, %0d up to the acknowledge, %0d others",
+                 follower, cases_seen[CASE_ONE_EDGE][w], cases_seen[CASE_BEFORE_ACK][w], cases_seen[CASE_OTHER][w]);
+        if (cases_seen[CASE_ONE_EDGE][w] == 0)
+          report(CHECK_EDGES, $sformatf("no request high at one cfg_clk edge only, copied in cycle 14 and performed, before a %s",
+                                        follower));
+        if (cases_seen[CASE_BEFORE_ACK][w] == 0)
+          report(CHECK_EDGES, $sformatf("no request lowered on the second cfg_clk edge after its acknowledge level rose, before a %s",
+                                        follower));
+      end
     if (window_end > window_start) begin
       window_ns = real'(window_end - window_start) * period_ns;
       $display("FIGURE port_gbps %0.2f", 4096.0 * real'(window_matchings) / window_ns);
@@ -888,6 +1007,9 @@ module bolan_sched_tb;
     end
     $display("bench: %0d cycles, %0d updates accepted, %0d grants, %0d register accesses, %0d idle-update bounds checked",
              end_cycle, accepted_total, grants_total, accesses_done, idle_checked);
+    for (int check = 0; check < 16; check++)
+      if (reports[check] > MAX_REPORTS)
+        $display("bench: check %0d failed %0d times, the first %0d shown", check, reports[check], MAX_REPORTS);
     $display("bench: %0d output mismatches, %0d errors", mismatches, errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");

@@ -54,17 +54,22 @@ faults=(
   "15|+test=sched_reset|csr_rdata expected 00000001 got 00000000"
   "16|+test=sched_reset|before its access"
   "17|+test=sched_reset|did not fall"
+  "18|+test=cfg_reset|before its own perform"
+  "19|+test=cfg_reset|having been (performed|dropped)"
 )
 
 # vector edits: run, the entry moved (the release of a withdrawn access, of one with a
 # follower raised at once or of a dropped one, or a held access's perform), cycles, and
-# the message that must appear
+# the message that must appear. The kinds from and upto set every edge withdrawal to at
+# least or at most that many cfg_clk edges after its capture instead.
 edits=(
   "cfg_reset|withdrawn|-12|before its perform"
   "cfg_reset|withdrawn|24|csr_ack high at its withdrawal"
   "cfg_reset|followed|24|outside the slot planned"
   "cfg_reset|dropped|12|not before its perform"
   "sched_reset|held|30|no sched_rst_n between"
+  "cfg_reset|from|1|no request high at one cfg_clk edge only"
+  "cfg_reset|upto|1|no request lowered on the second cfg_clk edge"
 )
 
 passed=0
@@ -174,6 +179,19 @@ import sys
 source, which, delta, out = sys.argv[1], sys.argv[2], int(sys.argv[3]), sys.argv[4]
 lines = open(source).read().split("\n")
 script = [n for n, line in enumerate(lines) if line.startswith("92 ")]
+if which in ("from", "upto"):
+    edited = 0
+    for n in script:
+        fields = lines[n].split()
+        if fields[1] == "3" and int(fields[3]) & 2:
+            edges = int(fields[4])
+            fields[4] = str(max(edges, delta) if which == "from" else min(edges, delta))
+            lines[n] = " ".join(fields)
+            edited += 1
+    if not edited:
+        sys.exit("no edge withdrawal in %s" % source)
+    open(out, "w").write("\n".join(lines))
+    sys.exit(0)
 for k, n in enumerate(script):
     fields = lines[n].split()
     before = lines[script[k - 1]].split()
@@ -194,12 +212,16 @@ EOF
     log="$build/$target/logs/edit_$((number + 1)).log"
     run_one "+test=$case +vectors=$edited" edit "$log"
     rm -f "$edited"
+    case "$which" in
+      from|upto) what="edge withdrawals of $case set to $which $delta edges" ;;
+      *) what="$which entry of $case moved by $delta cycles" ;;
+    esac
     if [ "$(last_line "$log")" = "BENCH FAIL" ] && grep -q "$pattern" "$log"; then
       passed=$((passed + 1))
-      echo "bench: $which entry of $case moved by $delta cycles caught ($pattern)"
+      echo "bench: $what caught ($pattern)"
     else
       failed=$((failed + 1))
-      echo "bench: $which entry of $case moved by $delta cycles NOT caught, log $log"
+      echo "bench: $what NOT caught, log $log"
     fi
   done
 

@@ -46,6 +46,7 @@ module bolan_sched (
   longint op_f [MAX_OPS];
   longint op_mode [MAX_OPS];
   longint epoch = -1;
+  longint slot_base = -1;
   bit fault_done = 1'b0;
   int acks = 0;
 
@@ -112,7 +113,10 @@ module bolan_sched (
           xb_sel_input = a160;
         end
         6: got = $fscanf(fd, "%d", v[0]);
-        8: if (epoch < 0) epoch = c + 2;
+        8: begin
+          if (epoch < 0) epoch = c + 2;
+          slot_base = c + 2;
+        end
         10: got = $fscanf(fd, "%d %d %d %d", v[0], v[1], v[2], v[3]);
         11: got = $fscanf(fd, "%d %d %d", v[0], v[1], v[2]);
         default: ;
@@ -195,6 +199,23 @@ module bolan_sched (
   int fall_edges = 0;
   int clears_spanned = 0;
   int clears_answered = 0;
+  longint perform_at = 0;
+  bit performed = 1'b0;
+
+  // cycle in which the request taken at a cfg_clk edge is copied, and its perform
+  function automatic longint copy_at(real t);
+    return longint'($floor((t - period_ns / 2.0) / period_ns)) + 2;
+  endfunction
+
+  function automatic longint perform_after(longint x);
+    longint phase;
+    phase = (x - slot_base) % 16;
+    return phase == 15 ? x + 16 : x + 15 - phase;
+  endfunction
+
+  function automatic logic [31:0] answer(int k);
+    return (op_mode[k] & 128) != 0 && !performed ? op_data[k][31:0] : op_e[k][31:0];
+  endfunction
 
   // sched resets while a CFG_STATUS write is up
   always @(negedge sched_rst_n)
@@ -203,7 +224,8 @@ module bolan_sched (
   // next script entry for this request, a withdrawn one may never have been seen
   function automatic int next_access();
     while (next_op < op_count && !(op_kind[next_op] == 1 && op_write[next_op] == longint'(csr_write) &&
-           op_addr[next_op] == longint'(csr_addr) && op_data[next_op] == longint'(csr_wdata))) next_op++;
+           op_addr[next_op] == longint'(csr_addr) && (!csr_write || op_data[next_op] == longint'(csr_wdata))))
+      next_op++;
     next_op++;
     return next_op - 1;
   endfunction
@@ -225,8 +247,15 @@ module bolan_sched (
           if (req_q && !csr_ack) begin
             current = next_access();
             edges = 0;
+            perform_at = (op_mode[current] & 64) != 0 ? perform_after(copy_at($realtime - 5.0)) : op_f[current];
             state <= op_f[current] < 0 ? DROPPED : WAIT_DONE;
-            if (fault == 9 && !fault_done || fault == 16 && (op_mode[current] & 32) != 0) begin
+            if (fault == 18 && !fault_done && (op_mode[current] & 80) == 80) begin
+              csr_ack <= 1'b1;
+              csr_rdata <= '0;
+              fault_done <= 1'b1;
+              fall_edges = 0;
+              state <= ACKED;
+            end else if (fault == 9 && !fault_done || fault == 16 && (op_mode[current] & 32) != 0) begin
               csr_ack <= 1'b1;
               csr_rdata <= op_e[current][31:0];
               fault_done <= 1'b1;
@@ -238,16 +267,18 @@ module bolan_sched (
         WAIT_DONE: begin
           if (!req_q) begin
             state <= IDLE;
+            if ((op_mode[current] & 64) != 0)
+              performed = (copy_at($realtime - 5.0) > perform_at) ^ (fault == 19 && !fault_done);
             if (fault == 14 && $realtime > sched_edge(op_f[current] + 1)) begin
               csr_ack <= 1'b1;
               csr_rdata <= '0;
               state <= STALE;
             end
-          end else if ($realtime > sched_edge(op_f[current] + 1)) begin
+          end else if (csr_req && $realtime > sched_edge(perform_at + 2)) begin
             edges++;
             if (edges == 3 && !(fault == 10 && acks == 0)) begin
               csr_ack <= 1'b1;
-              csr_rdata <= op_e[current][31:0] ^ ((fault == 8 && acks == 0) ? 32'h1 : 32'h0);
+              csr_rdata <= answer(current) ^ ((fault == 8 && acks == 0) ? 32'h1 : 32'h0);
               if (fault == 15 && clears_answered < clears_spanned && op_addr[current] == 'h1F && !op_write[current]) begin
                 csr_rdata <= '0;
                 clears_answered = clears_spanned;

@@ -54,6 +54,9 @@ MODE_NO_WAIT = 4
 MODE_KEEP_ACK = 8
 MODE_AT_ONCE = 16
 MODE_ACROSS_RESET = 32
+MODE_DECIDED = 64
+MODE_EITHER = 128
+MODE_EXACT = 256
 
 
 def read_n_arrays():
@@ -120,7 +123,7 @@ class CsrOp:
         elif self.kind == OP_RELEASE:
             after = f.get("after_op")
             at_cycle = after.complete_cycle() + 1 if after is not None else f["cycle"]
-            values = (at_cycle, f.get("flags", 0), 0, 0, 0, 0, 0)
+            values = (at_cycle, f.get("flags", 0), f.get("edges", 0), 0, 0, 0, 0)
         else:
             after = f.get("after_op")
             at_cycle = after.complete_cycle() + 1 if after is not None else f.get("at_cycle", -1)
@@ -551,6 +554,7 @@ def run_cfg_reset(run):
 
     # requests lowered before csr_ack
     withdrawals(run)
+    edge_withdrawals(run)
 
 
 # Each group withdraws a THRESH5 write. A read or a write follows at once, or a read five
@@ -600,6 +604,54 @@ def withdrawals(run):
     for op, value in expected:
         check(op.rdata == value, "cfg_reset: read-back %s after a withdrawal" % op.fields)
 
+
+# THRESH5 writes lowered after a number of cfg_clk edges, as (copy phase, edges, next
+# request). The bench takes the last capture edge whose copy is at or before the phase
+# and lowers the request no later than the second edge after the acknowledge level rose,
+# so copies in cycle 7 sweep every edge up to that one. A copy in cycle 14 lowered after
+# its capture edge is performed and seen low only after the perform. No capture edge may
+# give cycle 14 in a slot, so the bench looks for one in the next EXACT_SLOTS slots.
+EXACT_SLOTS = 10
+EDGE_WITHDRAWALS = [(7, edges, follow) for edges in range(7) for follow in ("read", "write")]
+for position in range(12, -1, -3):
+    EDGE_WITHDRAWALS[position:position] = [(14, 0, "read"), (14, 0, "write")]
+
+
+def edge_withdrawals(run):
+    checks = []
+    for k, (phase, edges, follow) in enumerate(EDGE_WITHDRAWALS):
+        old = 0x5500 + k
+        new = 0x1100 + k
+        run.write(0x05, old)
+        if follow == "write":
+            run.write(0x06, 0x6600 + k)
+
+        # the bench decides the perform, the model takes the write as performed
+        slot = run.next_slot
+        x = slot * SLOT + phase
+        exact = phase == SLOT - 2
+        withdrawn = CsrOp(OP_ACCESS, target=run.epoch + x, write=1, addr=0x05, data=new,
+                          mode=MODE_NO_WAIT | MODE_DECIDED | (MODE_EXACT if exact else 0))
+        withdrawn.access = run.model.add_access(x, 0x05, 1, new)
+        withdrawn.epoch = run.epoch
+        run.ops.append(withdrawn)
+        run.ops.append(CsrOp(OP_RELEASE, cycle=run.epoch + x, flags=2, edges=edges))
+
+        # A follower that the port holds until both returned levels read low is done
+        # within six slots of the withdrawn copy, so the read-backs start in the ninth.
+        run.next_slot = slot + 3 + (EXACT_SLOTS - 1 if exact else 0)
+        mode = MODE_AT_ONCE | MODE_DECIDED | MODE_EITHER
+        if follow == "read":
+            checks.append((run.access(0x05, 0, old, mode=mode, spacing=6), new))
+        else:
+            run.write(0x06, 0x4400 + k, mode=MODE_AT_ONCE | MODE_DECIDED, spacing=6)
+        checks.append((run.access(0x05, 0, old, mode=MODE_EITHER), new))
+        if follow == "write":
+            checks.append((run.read(0x06), 0x4400 + k))
+    run.finish_access(checks[-1][0])
+    run.advance(2 * SLOT)
+    for op, value in checks:
+        check(op.rdata == value, "cfg_reset: read-back %s after a withdrawal at an edge" % op.fields)
 
 # Four-cycle resets of the scheduler against a CFG_STATUS clear copied in cycle 7 of
 # slot S, as (phase, slots after S, cycle of the slot). A reset that falls in cycle 14
