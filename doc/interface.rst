@@ -154,15 +154,24 @@ Access timing
    cycle 10.
 3. Once performed (for ``RB_ADDR``, once the data are loaded), and while the
    synchronized request is still high, the acknowledge level rises, passes
-   two ``cfg_clk`` flops and a third that drives ``csr_ack``, which rises only
-   while the request flop is high. ``csr_rdata`` is loaded on the same edge.
-   ``csr_ack`` rises once for each request and stays high until step 4.
-4. When the synchronized request falls, the acknowledge level and the request
-   echo (the synchronized request, one ``sched_clk`` flop later) fall on the
-   same edge. The echo passes two ``cfg_clk`` flops of its own, and ``csr_ack``
-   falls three ``cfg_clk`` edges after both levels.
-5. The request flop takes a new request only while ``csr_ack``, the
-   synchronized acknowledge level and the synchronized echo are all low.
+   two ``cfg_clk`` flops and a third that drives ``csr_ack``. ``csr_ack``
+   rises only on an edge at which both the request flop and ``csr_req`` are
+   high, so it always answers a request that is still up. ``csr_rdata`` is
+   loaded on the same edge. ``csr_ack`` rises once for each request and stays
+   high until step 4, also when you lower ``csr_req`` just after that edge.
+4. The scheduler side returns the synchronized request, one ``sched_clk``
+   flop later, as the request echo. It rises within four ``sched_clk`` cycles
+   of the request flop, which is less than a ``cfg_clk`` period, so even a
+   request that was high at one ``cfg_clk`` edge only is seen echoed. When the
+   synchronized request falls, the acknowledge level and the echo fall on the
+   same edge. The echo passes two ``cfg_clk`` flops of its own, and
+   ``csr_ack`` falls three ``cfg_clk`` edges after both levels.
+5. The request flop takes a new request only once the echo of the last
+   request that it took has been seen high, and only while ``csr_ack``, the
+   synchronized acknowledge level and the synchronized echo are all low. A
+   ``sched_clk`` reset seen by the port also ends the wait for the echo,
+   because a request taken during the reset may never be echoed and no access
+   is performed in the three slots after a reset.
 6. You may lower ``csr_req`` before ``csr_ack`` to abandon an access. It is
    dropped if not yet performed, otherwise completed, and no ``csr_ack`` is
    given for it; the next request gets only its own acknowledge.

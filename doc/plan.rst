@@ -412,12 +412,15 @@ a read takes the register's value as it is in cycle 15. A write of ``RB_ADDR``
 is complete when its readback data have been loaded. The acknowledge level
 then rises in ``sched_clk``, crosses back through a two-flop synchronizer, and
 ``csr_ack`` and ``csr_rdata`` change on the same ``cfg_clk`` edge, once for
-each request and only while that request is up. The acknowledge level falls
-after the synchronized request falls, and the synchronized request returns to
-``cfg_clk`` through a two-flop synchronizer of its own. ``csr_ack`` stays high
-until the request has fallen and both returned levels are seen low, and a new
-request is passed to the ``sched_clk`` side only while ``csr_ack`` and both
-returned levels are low.
+each request and only on an edge at which that request is still up, both at
+``csr_req`` and at the request flop. The synchronized request returns to
+``cfg_clk`` as an echo through a two-flop synchronizer of its own. The echo
+rises within a ``cfg_clk`` period of the request, and the acknowledge level
+falls with it after the synchronized request falls. ``csr_ack`` stays high
+until the request has fallen and both returned levels are seen low. A new
+request is passed to the ``sched_clk`` side only once the echo of the last
+request passed on has been seen high, or a ``sched_clk`` reset has been seen,
+and while ``csr_ack`` and both returned levels are low.
 
 If the synchronized request falls before the copy has been performed, the
 access is dropped and never performed. If it falls after that, the access
@@ -1152,7 +1155,7 @@ windows drawn and never drawn.
 Register port mend
 ------------------
 
-Releases 1.3 (1.1 GHz) and 2.1 (1.2 GHz) carry one change to the register
+Releases 1.4 (1.1 GHz) and 2.2 (1.2 GHz) carry one change to the register
 port, so that the rules of `Register port`_ hold for a request that is
 lowered before its acknowledge and for a clearing write of ``CFG_STATUS``
 around a ``sched_clk`` reset. The change is ``port/register_port.patch``,
@@ -1165,31 +1168,53 @@ Module              Change
 ``bolan_csr``       Returns the synchronized request one flop later
                     (``request_last``) as the request echo, which falls on the
                     edge that lowers the acknowledge level
-``bolan_csr_port``  A two-flop synchronizer for the echo. The request flop
-                    takes a new request only while ``csr_ack`` and both
-                    returned levels are low. ``csr_ack`` rises only while the
-                    request flop is high, once for each request, and falls
-                    once the request has fallen and both returned levels read
-                    low. A flop marks a scheduler reset seen since the request
-                    rose, and a marked request clears no SCHED_RESET.
+``bolan_csr_port``  A two-flop synchronizer for the echo, and a flop that
+                    marks the echo of the last request taken as owed until it
+                    is seen high or a scheduler reset is seen. The request
+                    flop takes a new request only while no echo is owed and
+                    ``csr_ack`` and both returned levels are low. ``csr_ack``
+                    rises only on an edge at which ``csr_req`` and the request
+                    flop are high, once for each request, and falls once the
+                    request has fallen and both returned levels read low. A
+                    flop marks a scheduler reset seen since the request rose,
+                    and a marked request clears no SCHED_RESET.
 ``bolan_sched``     Wiring of the echo
 ==================  ============================================================
 
-The change adds three flops. Because the echo and the acknowledge level fall
-on the same ``sched_clk`` edge and the echo is high whenever the acknowledge
-level is, both synchronized levels reading low means that no acknowledge of an
-earlier request is still crossing. A master that waits for ``csr_ack`` to fall
-is never held back, since ``csr_ack`` falls only once both levels read low. A
-request that is up through a ``sched_clk`` reset is still copied and performed
-again after it, as before, but ``csr_ack`` once given stays high until the
-request falls. The model takes the rule for withdrawn accesses
-(``port/model.patch``), and ``port/model_check.py`` checks it on each copy.
+The change adds four flops. The echo is high whenever the acknowledge level
+is, and both fall on the same ``sched_clk`` edge. An echo seen high and then
+low therefore shows that the ``sched_clk`` side has taken the last request and
+let it go, and no acknowledge of it is still crossing. A low echo alone shows
+nothing for a request that was high at a single ``cfg_clk`` edge, since its
+echo may not have risen yet, so the port waits for the echo to be seen high
+first. The echo rises at most four ``sched_clk`` cycles (3.6 ns at 1.1 GHz)
+after the request flop, within the 5.0 ns ``cfg_clk`` period, and falls no
+sooner than two ``sched_clk`` cycles after the request flop falls, so the
+first echo flop takes it high at the next edge with more than 1.3 ns of margin
+on both sides. A request taken during a scheduler reset may never be echoed.
+A reset seen ends the wait instead, which is safe because no access is
+performed before the block is active again, more than three slots later.
+Tying ``csr_ack`` to ``csr_req`` at the edge keeps an acknowledge from rising
+on the edge at which the request flop takes the fall of an abandoned request,
+after the master has sampled ``csr_ack`` low and may raise its next request.
+A master that waits for ``csr_ack`` to fall is never held back, since
+``csr_ack`` falls only once both levels read low. A request that is up through
+a ``sched_clk`` reset is still copied and performed again after it, as before,
+but ``csr_ack`` once given stays high until the request falls.
+
+The model takes the rules for withdrawn accesses (``port/model.patch``). A
+withdrawn access is performed only before its withdrawal is seen and is never
+acknowledged, and the next access is copied no sooner than 13 ``sched_clk``
+cycles after the withdrawal is seen: the echo's fall through two ``cfg_clk``
+flops, at least two 5.0 ns periods or 11 cycles at 1.1 GHz, and the new
+request through two ``sched_clk`` flops. ``port/model_check.py`` checks these
+rules on each copy.
 
 Layouts
 ~~~~~~~
 
-The three new flops need clock, scan and placement, which a base-layer ECO
-on the routed databases would have to add outside the 16 chains. Both grades
+The mend's flops need clock, scan and placement, which an ECO on the routed
+databases would have to add outside the 16 chains. Both grades
 are therefore laid out again from their copies by the whole flow, each at its
 own constraints and limits and with the 1.2 GHz grade's layout settings
 (``grade/flow.mk``). The 1.1 GHz grade's build (``port/port.mk``, ``make
@@ -1239,12 +1264,12 @@ Nets routed again      2,916 / 2,907   nine a group, three times release 1.2's
 Sign-off set-up
 ~~~~~~~~~~~~~~~
 
-``signoff/bolan_sched_1g1.toml`` (``bolan_sched-1g1``) signs off release 1.3
+``signoff/bolan_sched_1g1.toml`` (``bolan_sched-1g1``) signs off release 1.4
 with release 1.2's locked limits, and ``signoff/bolan_sched_1g2.toml``
-(``bolan_sched-1g2``) release 2.1 with the 1.2 GHz grade's. Each names its
+(``bolan_sched-1g2``) release 2.2 with the 1.2 GHz grade's. Each names its
 grade's copy as the design, that copy's synthesis as ``files.synth`` and its
 spared DEF and GDS, with a frozen table against its own ``7_eco.def`` that
 keeps ports, pins, pin order, outline, clock tree and placement. The two
 grades must be interchangeable in the chip: sign-off's frozen check alone
-compares release 2.1's spared DEF with release 1.3's (ports, pins, pin order,
+compares release 2.2's spared DEF with release 1.4's (ports, pins, pin order,
 outline), and the two abstracts must have the same outline and pins.

@@ -51,6 +51,34 @@ def main():
     check(values[model_end] == 0xAAAA,
           "the dropped write leaves threshold 5 as it was (reads %#x)" % values[model_end])
 
+    # A read raised at once after a write withdrawn in the cycle after its perform
+    model = bm.BolanModel(1)
+    slot = bm.ACTIVE_CYCLE // bm.SLOT + 1
+    written = model.add_access(slot * bm.SLOT + 14, 0x05, 1, 0x1100)
+    seen = slot * bm.SLOT + 19
+    while model.cycle < written.x + 1:
+        model.step(0, [0] * bm.PORTS, 0, [0] * bm.PORTS, 0)
+    model.withdraw_access(written, seen)
+    try:
+        model.add_access(seen + 6, 0x05, 0, 0)
+        early = None
+    except bm.ModelError as error:
+        early = str(error)
+    check(early is not None, "a read copied 6 cycles after the withdrawal is refused (%s)" % early)
+    let_go = getattr(bm, "LET_GO_CYCLES", None)
+    check(let_go is not None, "the model gives the fewest cycles from a withdrawal to the next copy")
+    if let_go is None:
+        print("model_check: %d failed" % len(failures))
+        sys.exit(1)
+    follower = model.add_access(seen + let_go, 0x05, 0, 0)
+    while model.cycle < (slot + 3) * bm.SLOT:
+        model.step(0, [0] * bm.PORTS, 0, [0] * bm.PORTS, 0)
+    check(written.performed == slot * bm.SLOT + 15 and not written.acknowledged,
+          "the write withdrawn in the cycle after its perform lands without an acknowledge")
+    check(follower.acknowledged and follower.rdata == 0x1100,
+          "the read copied %d cycles after the withdrawal gets its own data (%s)"
+          % (let_go, None if follower.rdata is None else "%#x" % follower.rdata))
+
     print("model_check: %d failed" % len(failures))
     sys.exit(1 if failures else 0)
 
