@@ -518,3 +518,53 @@ every release, and the layout work for the mend found two more points.
      - The timing ECO gives the memories' clock pins 14 ps of hold
        uncertainty (the clock's 8 ps and 6 ps more) for both grades.
      - Sign-off's slack check on both layouts (run *Register port mend*).
+
+Register port mend completed (releases 1.4 and 2.2)
+---------------------------------------------------
+
+Two more timings of item P1's fault remained in releases 1.3 and 2.1, and the
+new layouts' spare plans found one more hole in the lattice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 4 30 26
+
+   * - Item
+     - Failing case
+     - Sev.
+     - Fix or reason for none
+     - Covered by
+   * - P5
+     - A write whose ``csr_req`` is high at one ``cfg_clk`` edge only, in
+       cycle 12, is copied in cycle 14 and performed at the end of cycle 15.
+       Its echo has not risen when the port looks at it, so a read raised
+       after the next edge is passed on while the acknowledge is crossing,
+       and takes it with 0.
+     - S
+     - A flop marks the echo of the last request taken as owed until it is
+       seen high, or a scheduler reset is seen, and no request is taken
+       while one is owed (specification, section Register port mend).
+     - Bench run ``cfg_reset``, ten one-edge groups, failing on the copies
+       of releases 1.3 and 2.1 and passing on 1.4 and 2.2 (run *Register
+       port mend completed*).
+   * - P6
+     - A request lowered just after the second ``cfg_clk`` edge after its
+       acknowledge level rose: ``csr_ack`` rises on the edge at which the
+       request flop takes the fall, after the master sampled it low and
+       raised its next request. A read takes 0, and a write is acknowledged
+       and never performed.
+     - S
+     - ``csr_ack`` rises only on an edge at which ``csr_req`` is still high.
+     - Bench run ``cfg_reset``, fourteen groups lowered 0 to 6 edges after
+       their capture, failing on releases 1.3 and 2.1 and passing on 1.4
+       and 2.2 (run *Register port mend completed*).
+   * - P7
+     - The spare plan left out every base point within half a base pitch of
+       a dense point. On release 2.2's layout that left twelve registers at
+       the core's south and north edges 10.1 to 11.6 um from every group,
+       and the plan failed its 10 um bar.
+     - M
+     - A base point is left out only where the dense points cover the rows
+       of its whole cell within the dense lattice's own worst distance.
+     - The plans of both grades' layouts (run *Register port mend
+       completed*).

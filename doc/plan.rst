@@ -1225,25 +1225,28 @@ corner, at most five single-track edges of global-route overflow, no router
 violation, the drop at most 3%, and SIGNOFF PASS.
 
 Each layout gets a spare stage by release 1.2's method, RVT for the 1.1 GHz
-grade and LVT for the 1.2 GHz grade, with one change to the lattice: the dense
-lattice reaches one dense pitch beyond its region, and a base point stands
-wherever no dense point lies within half a base pitch. With dense points only
-inside the region and base points only outside it, the edge of the region
-left a hole in which four ingress registers of the 1.1 GHz grade's layout lay
-10.1 to 11.2 um from every group. Derived by ``make grade11-spare-plan`` and
-``make grade-spare-plan`` from the two ``7_eco.def``:
+grade and LVT for the 1.2 GHz grade, with one change to the lattice. The dense
+lattice reaches one dense pitch beyond its region. A base point is left out
+only where the dense points come within 6.36 um (the dense pitch over the root
+of two, the dense lattice's own worst case) of every row location of its
+12 um cell, sampled at 1 um. Release 1.2's rule, dense points inside the
+region and base points outside it, left holes at the region's edge, and so
+did leaving out every base point within half a base pitch of a dense point,
+near the core's edge (design review, items P3 and P7). Derived by ``make
+grade11-spare-plan`` and ``make grade-spare-plan`` from the two
+``7_eco.def``:
 
 =====================================  ===========  ===========
-Groups                                 Release 1.3  Release 2.1
+Groups                                 Release 1.4  Release 2.2
 =====================================  ===========  ===========
-Within 15 um of the kept and used      54           71
+Within 15 um of the kept and used      74           73
 flags, 9 um pitch
-Rest of the dense region, 9 um         164          162
-Base lattice and the dense fringe      106          90
-Total groups                           324          323
-Cells                                  5,832        5,814
-Share of the free fill                 7.0%         7.2%
-Register reach to the nearest point    9.31 um      9.43 um
+Rest of the dense region, 9 um         170          172
+Base lattice and the dense fringe      104          102
+Total groups                           348          347
+Cells                                  6,264        6,246
+Share of the free fill                 7.6%         7.8%
+Register reach to the nearest point    8.41 um      8.47 um
 =====================================  ===========  ===========
 
 Targets of the spare stages, goals of ``signoff/bolan_sched_1g1.toml`` and
@@ -1253,11 +1256,11 @@ release builds:
 =====================  ==============  ============================================
 Figure                 Target          Derivation
 =====================  ==============  ============================================
-Cells added            5,832 / 5,814   18 cells a group
+Cells added            6,264 / 6,246   18 cells a group
 Cells removed          0               only fill is taken out
 Start cells moved      0               only spares are placed
 Start cells resized    0               nothing is repaired
-Nets routed again      2,916 / 2,907   nine a group, three times release 1.2's
+Nets routed again      3,132 / 3,123   nine a group, three times release 1.2's
                                        rate of 2.96 a group (879 nets for 297)
 =====================  ==============  ============================================
 

@@ -18,7 +18,7 @@ reason = "the grade's spare stage adds spare groups to its own routed database f
 # Spare stage targets of the specification
 [[goal]]
 figure = "cells_added"
-max = 5814
+max = 6246
 
 [[goal]]
 figure = "cells_removed"
@@ -34,7 +34,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2907
+max = 3123
 
 # Kit trimmed to M7 at build time
 [platform]

@@ -6,8 +6,9 @@ square lattices over the rows: a base lattice over the whole standard-cell area
 and a dense lattice over the region within REACH um of the merge's kept, used,
 issue and grant registers and of the register file. A point counts only where
 it lies on a row segment, so points over the memories are dropped. Inside the
-dense region only the dense lattice stands, with a base point only where no dense point lies within half
-a base pitch; outside it only the base lattice stands.
+dense region and one dense pitch beyond it the dense lattice stands, with a base point only where the
+dense points leave part of its cell's rows farther than the dense lattice's own worst distance
+(dense pitch / sqrt 2); outside it only the base lattice stands.
 
 It writes the points as a Tcl list for the spare stage, and a report with the
 group count by region, the cells and their area against the free fill, and the
@@ -280,9 +281,10 @@ def main():
                 points.append((x, y))
         return points
 
-    # The dense lattice reaches one pitch beyond the region, and the base lattice stands
-    # wherever no dense point lies within half its pitch, so that the edge of the region
-    # leaves no hole between the two lattices
+    # The dense lattice reaches one pitch beyond the region. A base point is left out only
+    # where the dense points cover the rows of its whole cell as closely as the dense
+    # lattice covers its own region, so that the edge of the region leaves no hole.
+    # A dense point within half a base pitch is not enough near the core edge.
     groups = []
     for x, y in lattice(args.dense_pitch):
         if dense_seeds.within(x, y, args.reach):
@@ -291,8 +293,19 @@ def main():
         elif dense_seeds.within(x, y, args.reach + args.dense_pitch):
             groups.append((x, y, "base"))
     dense_points = Points([(x, y) for x, y, _ in groups], args.base_pitch / 2)
-    base_points = [(x, y, "base") for x, y in lattice(args.base_pitch)
-                   if not dense_points.within(x, y, args.base_pitch / 2)]
+    cover = args.dense_pitch / math.sqrt(2)
+    steps = int(math.ceil(args.base_pitch))
+
+    def covered(x, y):
+        for i in range(steps + 1):
+            for j in range(steps + 1):
+                sx = x - args.base_pitch / 2 + args.base_pitch * i / steps
+                sy = y - args.base_pitch / 2 + args.base_pitch * j / steps
+                if on_rows(sx, sy) and not dense_points.within(sx, sy, cover):
+                    return False
+        return True
+
+    base_points = [(x, y, "base") for x, y in lattice(args.base_pitch) if not covered(x, y)]
     groups += base_points
     counts = {region: sum(1 for g in groups if g[2] == region) for region in ("flags", "merge", "base")}
 
