@@ -134,7 +134,8 @@ write of any value to that counter. Reading a register never changes it.
 
 ``CFG_STATUS`` lives in the ``cfg_clk`` domain. Its access still goes through
 the ``sched_clk`` side for the handshake, and the read data and the clear are
-taken in ``cfg_clk`` when ``csr_ack`` rises.
+taken in ``cfg_clk`` when ``csr_ack`` rises. A clearing write that you abandon
+before ``csr_ack`` therefore clears nothing.
 
 ``RB_GUAR`` and ``RB_BEST`` show the word as stored in the SRAM, with any
 write in flight forwarded, and its parity bits as stored (or as they will be

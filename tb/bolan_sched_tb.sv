@@ -27,6 +27,7 @@ module bolan_sched_tb;
   localparam int CHECK_EDGES = 12;
   localparam int CHECK_FOLLOWER = 13;
   localparam int CHECK_READBACK = 14;
+  localparam int CHECK_STATUS = 15;
 
   localparam real CFG_PERIOD = 5.0;
   localparam real CFG_FIRST_EDGE = 2.8;
@@ -78,6 +79,7 @@ module bolan_sched_tb;
   localparam int MODE_DECIDED = 64;
   localparam int MODE_EITHER = 128;
   localparam int MODE_EXACT = 256;
+  localparam int MODE_NO_CLEAR = 512;
 
   // slots searched for a cfg_clk edge that gives an exact copy cycle
   localparam int EXACT_SLOTS = 10;
@@ -235,10 +237,14 @@ module bolan_sched_tb;
 
   // withdrawals at cfg_clk edges
   int edge_releases = 0;
+  int followers_planned = 0;
   bit withdrawn_performed = 1'b0;
   int withdrawal_case = CASE_OTHER;
   int last_withdrawn = -1;
   int cases_seen [3][2];
+
+  // last access left without csr_ack, or values left on idle pins
+  string unacknowledged = "nothing";
 
   function automatic real sched_edge(longint e);
     return period_ns / 2.0 + real'(e) * period_ns;
@@ -381,6 +387,8 @@ module bolan_sched_tb;
         mask_value[mask_events] = op_d[k][31:0];
         mask_events++;
       end
+      if (op_kind[k] == OP_ACCESS && (op_g[k] & (MODE_AT_ONCE | MODE_DECIDED)) == (MODE_AT_ONCE | MODE_DECIDED))
+        followers_planned++;
     end
     read_record();
     header_done = 1'b1;
@@ -795,6 +803,9 @@ module bolan_sched_tb;
         if ((op_g[k] & MODE_EITHER) != 0)
           report(CHECK_READBACK, $sformatf("%s: csr_rdata expected %h got %h, access %0d having been %s", name, expected,
                                        csr_rdata, last_withdrawn, withdrawn_performed ? "performed" : "dropped"));
+        else if ((op_g[k] & MODE_NO_CLEAR) != 0)
+          report(CHECK_STATUS, $sformatf("%s: CFG_STATUS %h, expected %h, cleared without a csr_ack after %s", name,
+                                     csr_rdata, expected, unacknowledged));
         else report(CHECK_PORT, $sformatf("%s: csr_rdata expected %h got %h", name, expected, csr_rdata));
       end
       accesses_done++;
@@ -862,6 +873,7 @@ module bolan_sched_tb;
     csr_req = 1'b0;
     ack_allowed = 1'b0;
     withdrawal_edge = fall;
+    unacknowledged = $sformatf("the withdrawal of %s", name);
     seen = copy_cycle(fall);
     if (op_f[a] >= 0 && seen <= op_f[a])
       report(CHECK_PORT, $sformatf("%s: withdrawal seen in cycle %0d, before its perform in cycle %0d", name, seen,
@@ -897,6 +909,7 @@ module bolan_sched_tb;
     csr_req = 1'b0;
     ack_allowed = 1'b0;
     withdrawal_edge = last_high + 1;
+    unacknowledged = $sformatf("the withdrawal of %s", name);
     seen = copy_cycle(last_high + 1);
     withdrawn_performed = seen > done;
     last_withdrawn = a;
@@ -908,6 +921,22 @@ module bolan_sched_tb;
              last_high - last_capture + 1, seen,
              withdrawn_performed ? $sformatf("performed in cycle %0d", done) : "dropped");
     if (withdrawal_case == CASE_BEFORE_ACK) $display("bench: lowered after the second edge that follows its acknowledge level rise");
+  endtask
+
+  // wait for a cycle, with direction, address and data left on the idle pins if given
+  task automatic run_wait(int k);
+    if (op_b[k] != 0) begin
+      if (csr_req !== 1'b0) fail_now($sformatf("wait %0d: pins to be set with a request up", k));
+      drive_at(cfg_index_now() + 1);
+      csr_write = op_c[k] != 0;
+      csr_addr = op_d[k][7:0];
+      csr_wdata = op_e[k][31:0];
+      unacknowledged = $sformatf("csr_write %0d, csr_addr %02h and csr_wdata %h left on the idle pins", csr_write, csr_addr,
+                                 csr_wdata);
+      $display("bench: cycle %0d: csr_req low, csr_write %0d, csr_addr %02h and csr_wdata %h left until cycle %0d",
+               cycle_now, csr_write, csr_addr, csr_wdata, op_a[k]);
+    end
+    while (cycle_now < op_a[k]) sample_at(cfg_index_now() + 1);
   endtask
 
   task automatic run_cfg_reset(int k);
@@ -953,7 +982,7 @@ module bolan_sched_tb;
 
     for (int k = 0; k < op_count; k++) begin
       case (op_kind[k])
-        OP_WAIT: while (cycle_now < op_a[k]) sample_at(cfg_index_now() + 1);
+        OP_WAIT: run_wait(k);
         OP_ACCESS: run_access(k);
         OP_CFG_RESET: run_cfg_reset(k);
         OP_RELEASE: run_release(k);
@@ -985,8 +1014,9 @@ module bolan_sched_tb;
     wait (sched_done);
     if (!ops_done) report(CHECK_FILE, "register script did not finish");
 
-    // the faults that the edge withdrawals are aimed at must have been reached
-    if (edge_releases > 0)
+    // the faults that the edge withdrawals before a follower are aimed at must have been reached
+    if (edge_releases > 0) $display("bench: requests lowered at a chosen cfg_clk edge: %0d", edge_releases);
+    if (followers_planned > 0)
       for (int w = 0; w < 2; w++) begin
         if (w != 0) follower = "write";
         else follower = "read";

@@ -56,6 +56,8 @@ faults=(
   "17|+test=sched_reset|did not fall"
   "18|+test=cfg_reset|before its own perform"
   "19|+test=cfg_reset|having been (performed|dropped)"
+  "20|+test=sched_reset|cleared without a csr_ack after the withdrawal"
+  "21|+test=sched_reset|cleared without a csr_ack after .* left on the idle pins"
 )
 
 # vector edits: run, the entry moved (the release of a withdrawn access, of one with a

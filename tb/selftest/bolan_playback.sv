@@ -31,6 +31,7 @@ module bolan_sched (
 
   localparam int MAX_OPS = 512;
   localparam int FAULT_CYCLE = 1200;
+  localparam int IDLE_CLEAR_EDGES = 40;
 
   assign scan_out = '0;
 
@@ -199,6 +200,9 @@ module bolan_sched (
   int fall_edges = 0;
   int clears_spanned = 0;
   int clears_answered = 0;
+  bit clear_abandoned = 1'b0;
+  bit clear_idle = 1'b0;
+  int idle_edges = 0;
   longint perform_at = 0;
   bit performed = 1'b0;
 
@@ -238,6 +242,13 @@ module bolan_sched (
       state <= IDLE;
     end else begin
       req_q <= csr_req;
+
+      // a clearing write left on the idle pins for long
+      if (req_q || csr_req || !(csr_write && csr_addr == 8'h1F && csr_wdata[0])) idle_edges = 0;
+      else begin
+        idle_edges++;
+        if (idle_edges == IDLE_CLEAR_EDGES) clear_idle = 1'b1;
+      end
       case (state)
         IDLE: begin
           if (fault == 11 && acks == 2 && !fault_done) begin
@@ -267,6 +278,7 @@ module bolan_sched (
         WAIT_DONE: begin
           if (!req_q) begin
             state <= IDLE;
+            if (op_addr[current] == 'h1F && op_write[current]) clear_abandoned = 1'b1;
             if ((op_mode[current] & 64) != 0)
               performed = (copy_at($realtime - 5.0) > perform_at) ^ (fault == 19 && !fault_done);
             if (fault == 14 && $realtime > sched_edge(op_f[current] + 1)) begin
@@ -283,6 +295,13 @@ module bolan_sched (
                 csr_rdata <= '0;
                 clears_answered = clears_spanned;
               end
+              if ((fault == 20 && clear_abandoned || fault == 21 && clear_idle) && op_addr[current] == 'h1F &&
+                  !op_write[current])
+                csr_rdata <= '0;
+              if (op_addr[current] == 'h1F && !op_write[current]) begin
+                clear_abandoned = 1'b0;
+                clear_idle = 1'b0;
+              end
               fall_edges = 0;
               acks++;
               state <= ACKED;
@@ -298,7 +317,10 @@ module bolan_sched (
             end
           end
         end
-        DROPPED: if (!req_q) state <= IDLE;
+        DROPPED: if (!req_q) begin
+          state <= IDLE;
+          if (op_addr[current] == 'h1F && op_write[current]) clear_abandoned = 1'b1;
+        end
         STALE: begin
           csr_ack <= 1'b0;
           state <= IDLE;

@@ -57,6 +57,7 @@ MODE_ACROSS_RESET = 32
 MODE_DECIDED = 64
 MODE_EITHER = 128
 MODE_EXACT = 256
+MODE_NO_CLEAR = 512
 
 
 def read_n_arrays():
@@ -99,6 +100,7 @@ class CsrOp:
         self.rdata = None
         self.dropped = False
         self.spans_reset = False
+        self.withdrawn = False
 
     def complete_cycle(self):
         if self.access is None or self.access.complete is None:
@@ -108,7 +110,8 @@ class CsrOp:
     def line(self):
         f = self.fields
         if self.kind == OP_WAIT:
-            values = (f["cycle"], 0, 0, 0, 0, 0, 0)
+            pins = f.get("pins", (0, 0, 0))
+            values = (f["cycle"], 1 if "pins" in f else 0) + pins + (0, 0)
         elif self.kind == OP_ACCESS:
             mode = f["mode"]
             if self.dropped:
@@ -254,7 +257,7 @@ class Run:
                 still.append(op)
                 continue
             if access.addr == ADDR_CFG_STATUS:
-                if access.write and not op.spans_reset:
+                if access.write and not op.spans_reset and not op.withdrawn:
                     self.cfg_status &= ~access.data & 1
                 else:
                     op.rdata = self.cfg_status
@@ -299,8 +302,12 @@ class Run:
     def write(self, addr, data, **kwargs):
         return self.access(addr, 1, data, **kwargs)
 
-    def wait_op(self, cycle):
-        self.ops.append(CsrOp(OP_WAIT, cycle=cycle))
+    # wait for a cycle, optionally with direction, address and data left on the pins
+    def wait_op(self, cycle, pins=None):
+        if pins is None:
+            self.ops.append(CsrOp(OP_WAIT, cycle=cycle))
+        else:
+            self.ops.append(CsrOp(OP_WAIT, cycle=cycle, pins=pins))
 
     def finish_access(self, op):
         while op.access.complete is None:
@@ -504,6 +511,10 @@ def run_sched_reset(run):
 
     # CFG_STATUS clears that a reset of the scheduler overtakes
     status_clears(run)
+
+    # CFG_STATUS clears abandoned before their csr_ack
+    abandoned_clears(run)
+
     check(pending.access.performed == FIRST_ISSUE_SLOT * SLOT + 15, "sched_reset: pending access misplaced")
     check(status.rdata == 1 and status_after.rdata == 0, "sched_reset: CFG_STATUS not set and cleared")
 
@@ -707,6 +718,65 @@ def status_clears(run):
     cleared = run.read(ADDR_CFG_STATUS)
     run.finish_access(cleared)
     check(cleared.rdata == 0, "sched_reset: CFG_STATUS not cleared after the resets")
+
+
+# CFG_STATUS clears abandoned before their csr_ack, and a clear left on the idle pins,
+# each after a sched_rst_n reset of its own. The clear is taken in cfg_clk when csr_ack
+# rises, so none of them may clear SCHED_RESET, whether the scheduler side performed it
+# or not. The bench lowers the third on the second cfg_clk edge after the acknowledge
+# level rose, however many edges it is given.
+ABANDONED_CLEARS = ("dropped", "performed", "before_ack", "idle")
+ABANDON_EDGES = 20
+IDLE_SLOTS = 8
+
+
+def abandoned_clears(run):
+    kept = []
+    for how in ABANDONED_CLEARS:
+        run.advance_to(run.ops[-1].slot * SLOT + 8 * SLOT)
+        check(not run.open_ops, "sched_reset: access open at the reset before an abandoned clear")
+        run.sched_reset(4)
+        slot = FIRST_ISSUE_SLOT + 1
+        run.next_slot = slot + SPACING
+
+        # copied near cycle 3 and lowered on the next cfg_clk edge, so dropped
+        if how == "dropped":
+            clear = CsrOp(OP_ACCESS, target=run.epoch + slot * SLOT + 3, write=1, addr=ADDR_CFG_STATUS, data=1,
+                          mode=MODE_NO_WAIT)
+            clear.dropped = True
+            run.ops.append(clear)
+            run.ops.append(CsrOp(OP_RELEASE, cycle=clear.fields["target"]))
+
+        # performed in cycle 15 and lowered in cycle 0 of the next slot
+        elif how == "performed":
+            run.next_slot = slot
+            clear = run.write(ADDR_CFG_STATUS, 1, mode=MODE_NO_WAIT)
+            clear.withdrawn = True
+            run.ops.append(CsrOp(OP_RELEASE, after_op=clear))
+
+        # performed, and lowered just before the edge that would raise csr_ack
+        elif how == "before_ack":
+            x = slot * SLOT + TARGET_PHASE
+            clear = CsrOp(OP_ACCESS, target=run.epoch + x, write=1, addr=ADDR_CFG_STATUS, data=1,
+                          mode=MODE_NO_WAIT | MODE_DECIDED)
+            clear.access = run.model.add_access(x, ADDR_CFG_STATUS, 1, 1)
+            clear.epoch = run.epoch
+            run.ops.append(clear)
+            run.ops.append(CsrOp(OP_RELEASE, cycle=run.epoch + x, flags=2, edges=ABANDON_EDGES))
+
+        # no request, the clear stays on the pins from before the reset until the read
+        else:
+            run.wait_op(run.epoch + (slot + IDLE_SLOTS) * SLOT, pins=(1, ADDR_CFG_STATUS, 1))
+            run.next_slot = slot + IDLE_SLOTS + 1
+        kept.append(run.read(ADDR_CFG_STATUS, mode=MODE_NO_CLEAR))
+        run.finish_access(kept[-1])
+
+    # an ordinary clear still clears
+    run.write(ADDR_CFG_STATUS, 1)
+    cleared = run.read(ADDR_CFG_STATUS)
+    run.finish_access(cleared)
+    check(all(op.rdata == 1 for op in kept), "sched_reset: CFG_STATUS cleared by an abandoned or idle clear")
+    check(cleared.rdata == 0, "sched_reset: CFG_STATUS not cleared after the abandoned clears")
 
 
 def run_registers(run):
