@@ -348,3 +348,34 @@ did not produce the figure. Each run has a record beside this file.
      - 1 single edge
      - 0
      - 127,235 / 19,164
+   * - :doc:`register_port_completed` release 2.2, first working build
+     - 5bab2b9, ``eco/*.patch``, ``grade/reset_hold.patch`` and
+       ``port/*.patch``
+     - timing ECO; spare plan failed (12 registers beyond 10 um)
+     - +10.0 (flow)
+     - 0.0
+     - +6.0 (flow)
+     - 2 single edges
+     - 0
+     - 122,035 / 18,704
+   * - :doc:`register_port_completed` release 1.4 (1.1 GHz), release build
+       of 9d7595a
+     - 5bab2b9, ``eco/*.patch`` and ``port/*.patch``
+     - spare stage and sign-off: SIGNOFF PASS
+     - +6.8 (flow), +37.3 (sign-off)
+     - 0.0
+     - +4.8 (flow), +1.7 (sign-off)
+     - 0
+     - 0
+     - 126,148 / 18,999
+   * - :doc:`register_port_completed` release 2.2 (1.2 GHz), release build
+       of 9d7595a
+     - 5bab2b9, ``eco/*.patch``, ``grade/reset_hold.patch`` and
+       ``port/*.patch``
+     - spare stage and sign-off: SIGNOFF PASS
+     - +10.0 (flow), +25.2 (sign-off)
+     - 0.0
+     - +6.0 (flow), +3.2 (sign-off)
+     - 2 single edges
+     - 0
+     - 128,281 / 19,236

@@ -16,34 +16,34 @@ bolan_sched,timed_endpoints,92560
 bolan_sched,wire_length_um,1.32485e+06
 bolan_sched-1g1,bench_mean_matching,32
 bolan_sched-1g1,bench_port_gbps,281.63
-bolan_sched-1g1,cell_area_um2,18912
+bolan_sched-1g1,cell_area_um2,18999.2
 bolan_sched-1g1,core_area_um2,28753.2
 bolan_sched-1g1,die_area_um2,30244.3
 bolan_sched-1g1,excepted_endpoints,316
 bolan_sched-1g1,exceptions,34
-bolan_sched-1g1,hold_slack_ns,0.003643
+bolan_sched-1g1,hold_slack_ns,0.001724
 bolan_sched-1g1,max_delays_ns,0.909
 bolan_sched-1g1,period_ns,0.909
-bolan_sched-1g1,power_mw,54.4721
-bolan_sched-1g1,setup_slack_ns,0.031992
-bolan_sched-1g1,synth_cells,99721
-bolan_sched-1g1,timed_endpoints,92572
-bolan_sched-1g1,wire_length_um,1.33747e+06
+bolan_sched-1g1,power_mw,54.7219
+bolan_sched-1g1,setup_slack_ns,0.037309
+bolan_sched-1g1,synth_cells,99423
+bolan_sched-1g1,timed_endpoints,92576
+bolan_sched-1g1,wire_length_um,1.34609e+06
 bolan_sched-1g2,bench_mean_matching,32
 bolan_sched-1g2,bench_port_gbps,307.32
-bolan_sched-1g2,cell_area_um2,19163.7
+bolan_sched-1g2,cell_area_um2,19235.7
 bolan_sched-1g2,core_area_um2,28753.2
 bolan_sched-1g2,die_area_um2,30244.3
 bolan_sched-1g2,excepted_endpoints,316
 bolan_sched-1g2,exceptions,34
-bolan_sched-1g2,hold_slack_ns,0.002713
+bolan_sched-1g2,hold_slack_ns,0.00323
 bolan_sched-1g2,max_delays_ns,0.833
 bolan_sched-1g2,period_ns,0.833
-bolan_sched-1g2,power_mw,57.4853
-bolan_sched-1g2,setup_slack_ns,0.035294
-bolan_sched-1g2,synth_cells,100399
-bolan_sched-1g2,timed_endpoints,92572
-bolan_sched-1g2,wire_length_um,1.3549e+06
+bolan_sched-1g2,power_mw,58.0072
+bolan_sched-1g2,setup_slack_ns,0.025238
+bolan_sched-1g2,synth_cells,100323
+bolan_sched-1g2,timed_endpoints,92576
+bolan_sched-1g2,wire_length_um,1.38848e+06
 bolan_sched-eco,bench_mean_matching,32
 bolan_sched-eco,bench_port_gbps,281.63
 bolan_sched-eco,cell_area_um2,18467.3
