@@ -266,10 +266,10 @@ that the mean arrival at the registers stays where the port budgets count
 from; ``cfg_clk`` moves by less than half a ps. A chip that keeps release
 1.2's feed shifts every ``sched_clk`` port budget of the grade by those few ps.
 
-Releases 1.3 and 2.1
+Releases 1.4 and 2.2
 --------------------
 
-Releases 1.3 (1.1 GHz) and 2.1 (1.2 GHz) carry the register port mend (see the
+Releases 1.4 (1.1 GHz) and 2.2 (1.2 GHz) carry the register port mend (see the
 *BOLAN-SCHED specification*, section Register port mend). Their pins, port
 timing, clocks and resets are those of releases 1.2 and 2.0, and the register
 port's protocol is unchanged for a master that waits for ``csr_ack`` to fall
@@ -281,23 +281,26 @@ too, so their places and names are each release's own.
 Both trees are new. Mean clock arrival at the registers, as the read-back of
 each release's views measures it (``make grade11-views-check`` and ``make
 grade-views-check``, views of the release build's layouts of commit
-ce06ba4), beside the releases that they replace:
+9d7595a), beside the releases that they replace:
 
 =========  ======  ===========  ===========  ===========  ===========
-Clock      Corner  Release 1.2  Release 1.3  Release 2.0  Release 2.1
+Clock      Corner  Release 1.3  Release 1.4  Release 2.1  Release 2.2
 =========  ======  ===========  ===========  ===========  ===========
-sched_clk  SS      248.3 ps     254.1 ps     245.5 ps     243.0 ps
-sched_clk  FF      154.9 ps     157.0 ps     151.5 ps     149.5 ps
-cfg_clk    SS      62.6 ps      114.8 ps     62.8 ps      109.3 ps
-cfg_clk    FF      37.6 ps      74.0 ps      37.9 ps      70.2 ps
+sched_clk  SS      254.1 ps     234.3 ps     243.0 ps     238.5 ps
+sched_clk  FF      157.0 ps     146.3 ps     149.5 ps     150.0 ps
+cfg_clk    SS      114.8 ps     96.7 ps      109.3 ps     115.8 ps
+cfg_clk    FF      74.0 ps      60.3 ps      70.2 ps      76.4 ps
 =========  ======  ===========  ===========  ===========  ===========
 
 The chip's clock tree must reach each clock pin earlier or later by the
 difference to the release that it replaces, so that the mean arrival at the
-registers stays where the port budgets count from: for release 1.3, 5.8 ps
-earlier at SS and 2.1 ps at FF on ``sched_clk`` and 52.2 and 36.4 ps
-earlier on ``cfg_clk``; for release 2.1, 2.5 and 2.0 ps later on
-``sched_clk`` and 46.5 and 32.3 ps earlier on ``cfg_clk``. A chip that keeps
+registers stays where the port budgets count from. For release 1.4 that is
+19.8 ps later at SS and 10.7 ps later at FF on ``sched_clk``, and 18.1 and
+13.7 ps later on ``cfg_clk``. For release 2.2 it is 4.5 ps later at SS and
+0.5 ps earlier at FF on ``sched_clk``, and 6.5 and 6.2 ps earlier on
+``cfg_clk``. Against releases 1.2 and 2.0 (248.3 and 245.5 ps for
+``sched_clk`` at SS, 62.6 and 62.8 ps for ``cfg_clk``), the ``cfg_clk``
+trees of both new releases arrive 34 to 53 ps later at SS. A chip that keeps
 the earlier feed moves every ``csr_*`` budget by the ``cfg_clk`` difference,
 which is small against its 2.5 ns.
 
