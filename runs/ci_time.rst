@@ -219,3 +219,14 @@ grade11_routing ended at 1,278, grade11_layout at 1,485, eco_mutants at 1,889,
 grade_routing at 2,066 and grade_layout at 2,285. The critical path is the two
 flows one after the other, then release 2.1's sign-off layout run. Later
 commits change only documents and records.
+
+Dry run of releases 1.4 and 2.2
+-------------------------------
+
+The dry run of commit 3a81ee6 on a clean clone, with an empty home folder and
+the locked limits beside it, passed 38 of 38 steps in 2,699 s (45 minutes),
+with 34.7 GB of memory at its peak by samples every 10 s. Release 1.4's place
+took 199 s, route 385 s and spares 120 s; release 2.2's place 208 s. The
+sign-off function checks of both copies ended at 990 and 996 s, release 1.4's
+routing run at 1,487 s and its layout run at 1,781 s. It ran alone on the
+machine. Later commits change only documents.
