@@ -230,3 +230,16 @@ took 199 s, route 385 s and spares 120 s; release 2.2's place 208 s. The
 sign-off function checks of both copies ended at 990 and 996 s, release 1.4's
 routing run at 1,487 s and its layout run at 1,781 s. It ran alone on the
 machine. Later commits change only documents.
+
+Dry run of commit 3bbae41
+-------------------------
+
+The dry run of commit 3bbae41 on a clean clone, with an empty home folder and
+no locked limits beside it (sign-off's ``lock`` check then has nothing to
+compare), passed 38 of 38 steps in 3,793 s (63 minutes). For its first 26
+minutes release 2.2's flow and spare stage ran beside it on 8 threads, so its
+times are longer than the run of commit 3a81ee6 alone: release 1.4's place
+took 329 s, route 822 s and spares 181 s; release 2.2's place 228 s, route
+718 s and spares 176 s. The function checks of both copies ended at 1,207 and
+1,209 s, release 1.4's layout run at 2,624 s and release 2.2's at 3,793 s.
+Memory was not sampled in this run.
