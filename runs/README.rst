@@ -379,3 +379,14 @@ did not produce the figure. Each run has a record beside this file.
      - 2 single edges
      - 0
      - 128,281 / 19,236
+   * - :doc:`register_port_completed` release 2.2 (1.2 GHz), build of
+       3bbae41 and release run
+     - 5bab2b9, ``eco/*.patch``, ``grade/reset_hold.patch`` and
+       ``port/*.patch``
+     - spare stage and release run: SIGNOFF PASS
+     - +10.0 (flow), +25.2 (sign-off)
+     - 0.0
+     - +6.0 (flow), +3.2 (sign-off)
+     - 2 single edges
+     - 0
+     - 128,281 / 19,236

@@ -105,8 +105,8 @@ Sign-off's ``bench``, ``coverage`` and ``mutants`` checks with that bench on
 release 1.4's build (``--only bench,coverage,mutants``, the same draw) caught
 29 of 30 and 19 of 20 mutants, the two survivors being the known ones, where
 the release build's own run, with the bench of commit 9d7595a, caught 29 and
-18. Release 2.2's function checks were not run again with the new bench. Its
-copy passes all 12 runs of it (``make grade-bench``).
+18. Release 2.2's function checks ran with the new bench in its release run
+(section Release run) and caught 29 of 30 and 19 of 20.
 
 Release build
 -------------
@@ -250,13 +250,36 @@ The release run of release 1.4, ``signoff run signoff/bolan_sched_1g1.toml
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS bolan_sched-1g1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Release 2.2's release run was not run.
+The release run of release 2.2 ran on a build of commit 3bbae41, whose
+layout files are those of 9d7595a and whose bench holds the abandoned
+``CFG_STATUS`` clears of commit 7b5dea2. On a clean clone with an empty
+``build/`` and the locked limits beside it, ``make grade-source grade-eco
+grade-stages`` (23.0 minutes, beside CI's dry run) and ``make grade-spare-plan
+grade-spare-layout grade-spare-gds grade-spare-record`` (3.5 minutes) built
+release 2.2's spared layout. Its ``7_eco.def`` and ``9_spares.def`` are
+byte-identical to those of CI's dry run of the same commit, and its flow
+figures (``stages.rpt``) are those of the release build above. Then
+``signoff run signoff/bolan_sched_1g2.toml --release -j 4`` took 5,573 s
+alone on the machine::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 2109 s
+    PASS  mutants      2 of 2 items passed, 5560 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS bolan_sched-1g2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every recorded figure equals release 2.2's row of ``runs/signoff.csv`` (setup
++25.2 ps, hold +3.2 ps, 58.007 mW, wire length 1.3885e+06 um). The function
+checks with the new bench: 12 of 12 bench runs, lines 99.7% and branches
+98.7%, mutants 29 of 30 and 19 of 20 control, the survivors being mutant 2
+(a column limit of ``bolan_prepare``) and control mutant 105 (the clock
+gate's reset term).
 
 Not run or not checked
 ----------------------
 
-* Release 2.2's release run, and its function checks with the bench of
-  commit 7b5dea2.
+* Release 1.4's function checks with the bench of commit 7b5dea2 ran with
+  ``--only bench,coverage,mutants``, not in a whole or release run.
 * The bench's new groups reach the one-edge timing only at the phases that
   the clocks give; a run fails if it reaches none, but the phases between are
   not swept.
