@@ -28,9 +28,14 @@ module bolan_sched_tb;
   localparam int CHECK_FOLLOWER = 13;
   localparam int CHECK_READBACK = 14;
   localparam int CHECK_STATUS = 15;
+  localparam int CHECK_TOGGLE = 16;
+  localparam int CHECKS = 17;
 
   localparam real CFG_PERIOD = 5.0;
   localparam real CFG_FIRST_EDGE = 2.8;
+
+  // least time from the rise of the acknowledge level to the next cfg_clk edge, in ns
+  localparam real ACK_LEAD = 0.1;
 
   // An update accepted in cycle c of slot s on an idle input and output, with nothing
   // else in its row or column, is granted by cycle 12 of slot s+3 at the latest. Its
@@ -69,6 +74,7 @@ module bolan_sched_tb;
   localparam int OP_ACCESS = 1;
   localparam int OP_CFG_RESET = 2;
   localparam int OP_RELEASE = 3;
+  localparam int OP_TOGGLE = 4;
 
   localparam int MODE_CHECK = 1;
   localparam int MODE_AFTER_RESET = 2;
@@ -80,6 +86,8 @@ module bolan_sched_tb;
   localparam int MODE_EITHER = 128;
   localparam int MODE_EXACT = 256;
   localparam int MODE_NO_CLEAR = 512;
+  localparam int MODE_TOGGLED = 1024;
+  localparam int MODE_AGREE = 2048;
 
   // slots searched for a cfg_clk edge that gives an exact copy cycle
   localparam int EXACT_SLOTS = 10;
@@ -153,7 +161,7 @@ module bolan_sched_tb;
   bit ops_done = 1'b0;
   int errors = 0;
   int mismatches = 0;
-  int reports [16];
+  int reports [CHECKS];
 
   longint end_cycle = 0;
   longint release_cycle = 0;
@@ -242,6 +250,14 @@ module bolan_sched_tb;
   int withdrawal_case = CASE_OTHER;
   int last_withdrawn = -1;
   int cases_seen [3][2];
+
+  // requests toggled through a sched_rst_n reset
+  int toggle_groups = 0;
+  logic [31:0] toggle_first = '0;
+  int toggle_count = 0;
+  logic [31:0] toggle_earlier = '0;
+  bit toggle_read = 1'b0;
+  logic [31:0] toggle_value = '0;
 
   // last access left without csr_ack, or values left on idle pins
   string unacknowledged = "nothing";
@@ -684,7 +700,7 @@ module bolan_sched_tb;
       last_gnt_output[i] = '0;
     end
     for (int k = 0; k < 64; k++) bp_history[k] = '0;
-    for (int k = 0; k < 16; k++) reports[k] = 0;
+    for (int k = 0; k < CHECKS; k++) reports[k] = 0;
     read_header();
     for (longint c = 0; c < end_cycle; c++) begin
       @(posedge sched_clk);
@@ -742,6 +758,11 @@ module bolan_sched_tb;
       else if (epoch_start < 0 || (x - epoch_start) / SLOT != (op_a[k] - epoch_start) / SLOT ||
                (x - epoch_start) % SLOT == SLOT - 1)
         report(CHECK_PORT, $sformatf("%s: copied in %s, outside the slot planned for it", name, where(x)));
+    end else if ((op_g[k] & MODE_TOGGLED) != 0) begin
+      // raise it just after the edge that saw the last toggled request low
+      if (withdrawal_edge < 0) fail_now($sformatf("%s: no toggled requests before it", name));
+      m = withdrawal_edge + 1;
+      after = ", after requests toggled through a sched_rst_n reset";
     end else begin
       if ((op_g[k] & MODE_EXACT) != 0) m = exact_capture(op_a[k], cfg_index_now() + 2);
       else if ((op_g[k] & MODE_DECIDED) != 0) m = latest_capture(op_a[k], cfg_index_now() + 2);
@@ -754,8 +775,8 @@ module bolan_sched_tb;
     x = copy_cycle(m);
     drive_at(m - 1);
     if (csr_ack !== 1'b0)
-      report((op_g[k] & MODE_DECIDED) != 0 ? CHECK_FOLLOWER : CHECK_PORT,
-             $sformatf("%s: csr_ack high before the request", name));
+      report((op_g[k] & MODE_TOGGLED) != 0 ? CHECK_TOGGLE : (op_g[k] & MODE_DECIDED) != 0 ? CHECK_FOLLOWER : CHECK_PORT,
+             $sformatf("%s: csr_ack high before the request%s", name, after));
     csr_req = 1'b1;
     csr_write = op_b[k] != 0;
     csr_addr = op_c[k][7:0];
@@ -766,14 +787,14 @@ module bolan_sched_tb;
     if ((op_g[k] & MODE_NO_WAIT) != 0) return;
 
     // acknowledge only after the access has been performed
-    complete = (op_g[k] & MODE_DECIDED) != 0 ? perform_cycle(x) : op_f[k];
+    complete = (op_g[k] & (MODE_DECIDED | MODE_TOGGLED)) != 0 ? perform_cycle(x) : op_f[k];
     earliest = sched_edge(complete + 1) + 2.0 * CFG_PERIOD - 0.01;
     latest = sched_edge(complete + 1) + 4.0 * period_ns + 5.0 * CFG_PERIOD;
 
     // A request raised at once is planned for a copy as late as cycle 14, and the port
     // may hold it until the withdrawn request is seen low on both sides, so allow its
     // perform two slots later.
-    if ((op_g[k] & MODE_AT_ONCE) != 0) latest += 2.0 * real'(SLOT) * period_ns;
+    if ((op_g[k] & (MODE_AT_ONCE | MODE_TOGGLED)) != 0) latest += 2.0 * real'(SLOT) * period_ns;
 
     // A sched_rst_n reset that catches the acknowledge crossing leaves the request to be
     // copied again, so either perform may answer it.
@@ -791,6 +812,9 @@ module bolan_sched_tb;
       end
     end
     if (!seen) report(CHECK_PORT, $sformatf("%s: no csr_ack by %0.1f ns (performed in cycle %0d)", name, latest, complete));
+    else if (cfg_edge(m) < earliest && (op_g[k] & MODE_TOGGLED) != 0)
+      report(CHECK_TOGGLE, $sformatf("%s: csr_ack at %0.1f ns with csr_rdata %h, before its own perform (cycle %0d) allows%s",
+                                     name, cfg_edge(m), csr_rdata, complete, after));
     else if (cfg_edge(m) < earliest && (op_g[k] & MODE_DECIDED) != 0)
       report(CHECK_FOLLOWER, $sformatf("%s: csr_ack at %0.1f ns, before its own perform (cycle %0d) allows%s",
                        name, cfg_edge(m), complete, after));
@@ -799,10 +823,14 @@ module bolan_sched_tb;
                        name, cfg_edge(m), complete, after));
     else begin
       expected = (op_g[k] & MODE_EITHER) != 0 && !withdrawn_performed ? op_d[k][31:0] : op_e[k][31:0];
+      if ((op_g[k] & MODE_AGREE) != 0 && toggle_read) expected = toggle_value;
       if ((op_g[k] & MODE_CHECK) != 0 && csr_rdata !== expected) begin
         if ((op_g[k] & MODE_EITHER) != 0)
           report(CHECK_READBACK, $sformatf("%s: csr_rdata expected %h got %h, access %0d having been %s", name, expected,
                                        csr_rdata, last_withdrawn, withdrawn_performed ? "performed" : "dropped"));
+        else if ((op_g[k] & MODE_AGREE) != 0)
+          report(CHECK_TOGGLE, $sformatf("%s: csr_rdata expected %h got %h, the value of the %s held after requests toggled through a sched_rst_n reset",
+                                     name, expected, csr_rdata, held_kind()));
         else if ((op_g[k] & MODE_NO_CLEAR) != 0)
           report(CHECK_STATUS, $sformatf("%s: CFG_STATUS %h, expected %h, cleared without a csr_ack after %s", name,
                                      csr_rdata, expected, unacknowledged));
@@ -811,6 +839,19 @@ module bolan_sched_tb;
       accesses_done++;
     end
     ack_time = cfg_edge(m);
+
+    // keep what a held read returned for the read-back, and it must be a value written
+    if ((op_g[k] & MODE_TOGGLED) != 0) begin
+      $display("bench: %s: csr_ack at %0.1f ns, %0.1f ns after its own perform allows, csr_rdata %h", name, cfg_edge(m),
+               cfg_edge(m) - earliest, csr_rdata);
+      toggle_read = op_b[k] == 0;
+      toggle_value = csr_rdata;
+      if (seen && toggle_read && csr_rdata !== toggle_earlier &&
+          !(csr_rdata >= toggle_first && csr_rdata - toggle_first < 32'(toggle_count)))
+        report(CHECK_TOGGLE, $sformatf("%s: csr_rdata %h is neither a toggled write (%h to %h) nor the earlier value %h%s",
+                                       name, csr_rdata, toggle_first, toggle_first + 32'(toggle_count) - 1,
+                                       toggle_earlier, after));
+    end
     if ((op_g[k] & MODE_KEEP_ACK) != 0) return;
 
     // four-phase release
@@ -923,6 +964,81 @@ module bolan_sched_tb;
     if (withdrawal_case == CASE_BEFORE_ACK) $display("bench: lowered after the second edge that follows its acknowledge level rise");
   endtask
 
+  function automatic string held_kind();
+    string kind;
+    if (toggle_read) kind = "read";
+    else kind = "write";
+    return kind;
+  endfunction
+
+  // perform cycle of a request high at edge m alone, if it is performed with the block
+  // active and early enough that its acknowledge level is up before edge m+1, else -1
+  function automatic longint early_perform(longint m, longint epoch);
+    longint x;
+    longint phase;
+    longint done;
+    x = copy_cycle(m);
+    if (x < epoch) return -1;
+    phase = (x - epoch) % SLOT;
+    done = phase == SLOT - 1 ? x + SLOT : x + SLOT - 1 - phase;
+    if (done < epoch + ACTIVE_OFFSET || sched_edge(done + 2) + ACK_LEAD > cfg_edge(m + 1)) return -1;
+    return done;
+  endfunction
+
+  // first such edge among every other edge from m, up to the given slot
+  function automatic longint aimed_edge(longint m, longint epoch, longint slots);
+    for (longint e = m; copy_cycle(e) < epoch + (slots + 1) * SLOT; e += 2)
+      if (early_perform(e, epoch) >= 0) return e;
+    return -1;
+  endfunction
+
+  // Raise a write at every other cfg_clk edge from inside a sched_rst_n reset, each
+  // lowered at the next edge, until one is performed early in the cfg_clk cycle after
+  // its capture edge A. Its acknowledge level is then up before edge A+1, where the
+  // request is already low, and the next request is raised just after A+1. Of the first
+  // two edges after the given cycle, the one that reaches such a request sooner starts.
+  task automatic run_toggle(int k);
+    longint m;
+    longint first;
+    longint aim;
+    longint other;
+    longint done;
+    string name;
+    name = $sformatf("toggle %0d", k);
+    if (csr_req !== 1'b0) fail_now($sformatf("%s: a request is up", name));
+    first = longint'($floor((sched_edge(op_a[k]) - CFG_FIRST_EDGE) / CFG_PERIOD)) + 1;
+    aim = aimed_edge(first, op_g[k] + 2, op_f[k]);
+    other = aimed_edge(first + 1, op_g[k] + 2, op_f[k]);
+    if (cfg_edge(first + 1) < sched_edge(op_g[k]) && other >= 0 && (aim < 0 || other < aim)) begin
+      aim = other;
+      first++;
+    end
+    if (aim < 0) fail_now($sformatf("%s: no request performed early in a cfg_clk cycle by slot %0d", name, op_f[k]));
+    if (cfg_edge(first) >= sched_edge(op_g[k])) fail_now($sformatf("%s: first request after sched_rst_n rose", name));
+    if (cfg_edge(first - 1) + CFG_PERIOD / 4.0 < $realtime) fail_now($sformatf("%s: previous access too slow", name));
+    toggle_first = op_d[k][31:0];
+    toggle_earlier = op_e[k][31:0];
+    toggle_count = 0;
+    ack_allowed = 1'b0;
+    unacknowledged = $sformatf("the requests of %s", name);
+    for (m = first; m <= aim; m += 2) begin
+      drive_at(m - 1);
+      csr_req = 1'b1;
+      csr_write = op_b[k] != 0;
+      csr_addr = op_c[k][7:0];
+      csr_wdata = toggle_first + 32'(toggle_count);
+      toggle_count++;
+      drive_at(m);
+      csr_req = 1'b0;
+    end
+    if (epoch_start != op_g[k] + 2) fail_now($sformatf("%s: sched_rst_n not released in cycle %0d", name, op_g[k]));
+    withdrawal_edge = aim + 1;
+    toggle_groups++;
+    done = early_perform(aim, epoch_start);
+    $display("bench: %s: %0d writes of %02h toggled, the last copied in cycle %0d and performed in %s, %0.2f ns after its capture edge",
+             where(cycle_now), toggle_count, op_c[k][7:0], copy_cycle(aim), where(done), sched_edge(done + 1) - cfg_edge(aim));
+  endtask
+
   // wait for a cycle, with direction, address and data left on the idle pins if given
   task automatic run_wait(int k);
     if (op_b[k] != 0) begin
@@ -986,6 +1102,7 @@ module bolan_sched_tb;
         OP_ACCESS: run_access(k);
         OP_CFG_RESET: run_cfg_reset(k);
         OP_RELEASE: run_release(k);
+        OP_TOGGLE: run_toggle(k);
         default: fail_now($sformatf("unknown register script entry %0d", op_kind[k]));
       endcase
     end
@@ -1016,6 +1133,7 @@ module bolan_sched_tb;
 
     // the faults that the edge withdrawals before a follower are aimed at must have been reached
     if (edge_releases > 0) $display("bench: requests lowered at a chosen cfg_clk edge: %0d", edge_releases);
+    if (toggle_groups > 0) $display("bench: groups of requests toggled through a sched_rst_n reset: %0d", toggle_groups);
     if (followers_planned > 0)
       for (int w = 0; w < 2; w++) begin
         if (w != 0) follower = "write";
@@ -1037,7 +1155,7 @@ module bolan_sched_tb;
     end
     $display("bench: %0d cycles, %0d updates accepted, %0d grants, %0d register accesses, %0d idle-update bounds checked",
              end_cycle, accepted_total, grants_total, accesses_done, idle_checked);
-    for (int check = 0; check < 16; check++)
+    for (int check = 0; check < CHECKS; check++)
       if (reports[check] > MAX_REPORTS)
         $display("bench: check %0d failed %0d times, the first %0d shown", check, reports[check], MAX_REPORTS);
     $display("bench: %0d output mismatches, %0d errors", mismatches, errors);
