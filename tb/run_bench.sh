@@ -58,6 +58,8 @@ faults=(
   "19|+test=cfg_reset|having been (performed|dropped)"
   "20|+test=sched_reset|cleared without a csr_ack after the withdrawal"
   "21|+test=sched_reset|cleared without a csr_ack after .* left on the idle pins"
+  "22|+test=sched_reset|before its own perform .* after requests toggled"
+  "23|+test=sched_reset|is neither a toggled write"
 )
 
 # vector edits: run, the entry moved (the release of a withdrawn access, of one with a
@@ -72,6 +74,7 @@ edits=(
   "sched_reset|held|30|no sched_rst_n between"
   "cfg_reset|from|1|no request high at one cfg_clk edge only"
   "cfg_reset|upto|1|no request lowered on the second cfg_clk edge"
+  "sched_reset|toggled|3|no request performed early in a cfg_clk cycle"
 )
 
 passed=0
@@ -181,6 +184,18 @@ import sys
 source, which, delta, out = sys.argv[1], sys.argv[2], int(sys.argv[3]), sys.argv[4]
 lines = open(source).read().split("\n")
 script = [n for n, line in enumerate(lines) if line.startswith("92 ")]
+if which == "toggled":
+    edited = 0
+    for n in script:
+        fields = lines[n].split()
+        if fields[1] == "4":
+            fields[7] = str(delta)
+            lines[n] = " ".join(fields)
+            edited += 1
+    if not edited:
+        sys.exit("no toggled requests in %s" % source)
+    open(out, "w").write("\n".join(lines))
+    sys.exit(0)
 if which in ("from", "upto"):
     edited = 0
     for n in script:
@@ -216,6 +231,7 @@ EOF
     rm -f "$edited"
     case "$which" in
       from|upto) what="edge withdrawals of $case set to $which $delta edges" ;;
+      toggled) what="toggled requests of $case bounded to slot $delta" ;;
       *) what="$which entry of $case moved by $delta cycles" ;;
     esac
     if [ "$(last_line "$log")" = "BENCH FAIL" ] && grep -q "$pattern" "$log"; then

@@ -225,11 +225,16 @@ module bolan_sched (
   always @(negedge sched_rst_n)
     if (req_q && csr_write && csr_addr == 8'h1F) clears_spanned++;
 
-  // next script entry for this request, a withdrawn one may never have been seen
+  // next script entry for this request, a withdrawn one may never have been seen, and
+  // toggled writes all answer to their own entry
   function automatic int next_access();
     while (next_op < op_count && !(op_kind[next_op] == 1 && op_write[next_op] == longint'(csr_write) &&
-           op_addr[next_op] == longint'(csr_addr) && (!csr_write || op_data[next_op] == longint'(csr_wdata))))
+           op_addr[next_op] == longint'(csr_addr) && (!csr_write || op_data[next_op] == longint'(csr_wdata)))) begin
+      if (op_kind[next_op] == 4 && csr_write && op_addr[next_op] == longint'(csr_addr) &&
+          longint'(csr_wdata) - op_data[next_op] inside {[0:255]})
+        return next_op;
       next_op++;
+    end
     next_op++;
     return next_op - 1;
   endfunction
@@ -258,9 +263,15 @@ module bolan_sched (
           if (req_q && !csr_ack) begin
             current = next_access();
             edges = 0;
-            perform_at = (op_mode[current] & 64) != 0 ? perform_after(copy_at($realtime - 5.0)) : op_f[current];
-            state <= op_f[current] < 0 ? DROPPED : WAIT_DONE;
-            if (fault == 18 && !fault_done && (op_mode[current] & 80) == 80) begin
+            perform_at = (op_mode[current] & 1088) != 0 ? perform_after(copy_at($realtime - 5.0)) : op_f[current];
+            state <= op_f[current] < 0 || op_kind[current] == 4 ? DROPPED : WAIT_DONE;
+            if (op_kind[current] == 4) ;
+            else if (fault == 22 && (op_mode[current] & 1024) != 0) begin
+              csr_ack <= 1'b1;
+              csr_rdata <= '0;
+              fall_edges = 0;
+              state <= ACKED;
+            end else if (fault == 18 && !fault_done && (op_mode[current] & 80) == 80) begin
               csr_ack <= 1'b1;
               csr_rdata <= '0;
               fault_done <= 1'b1;
@@ -291,6 +302,7 @@ module bolan_sched (
             if (edges == 3 && !(fault == 10 && acks == 0)) begin
               csr_ack <= 1'b1;
               csr_rdata <= answer(current) ^ ((fault == 8 && acks == 0) ? 32'h1 : 32'h0);
+              if (fault == 23 && (op_mode[current] & 1024) != 0 && !op_write[current]) csr_rdata <= 32'h0;
               if (fault == 15 && clears_answered < clears_spanned && op_addr[current] == 'h1F && !op_write[current]) begin
                 csr_rdata <= '0;
                 clears_answered = clears_spanned;
