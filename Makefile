@@ -300,8 +300,8 @@ include eco/eco.mk
 # Release 1.2, the spare cells, and the metal-only trial
 include spares/spares.mk
 
-# Register port mend, and release 1.4, the 1.1 GHz grade laid out with it
+# Register port mend, and release 1.5, the 1.1 GHz grade laid out with it
 include port/port.mk
 
-# The 1.2 GHz grade, releases 2.0 and 2.2
+# The 1.2 GHz grade, releases 2.0 and 2.3
 include grade/grade.mk

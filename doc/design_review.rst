@@ -541,9 +541,11 @@ new layouts' spare plans found one more hole in the lattice.
        after the next edge is passed on while the acknowledge is crossing,
        and takes it with 0.
      - S
-     - A flop marks the echo of the last request taken as owed until it is
-       seen high, or a scheduler reset is seen, and no request is taken
-       while one is owed (specification, section Register port mend).
+     - The port takes a new request only once its request flop has been
+       low at three ``cfg_clk`` edges, so the levels that it reads were
+       sampled after the scheduler side let go (specification, section
+       Register port mend). Releases 1.4 and 2.2 waited for the echo
+       instead, which item P8 breaks.
      - Bench run ``cfg_reset``, ten one-edge groups, failing on the copies
        of releases 1.3 and 2.1 and passing on 1.4 and 2.2 (run *Register
        port mend completed*).
@@ -568,3 +570,34 @@ new layouts' spare plans found one more hole in the lattice.
        of its whole cell within the dense lattice's own worst distance.
      - The plans of both grades' layouts (run *Register port mend
        completed*).
+
+Register port wait around a scheduler reset (releases 1.5 and 2.3)
+-------------------------------------------------------------------
+
+The wait for the echo of releases 1.4 and 2.2 could be ended by a scheduler
+reset or by the echo of an earlier request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 4 30 26
+
+   * - Item
+     - Failing case
+     - Sev.
+     - Fix or reason for none
+     - Covered by
+   * - P8
+     - From inside a ``sched_rst_n`` pulse on, ``csr_req`` is high at every
+       other ``cfg_clk`` edge, each high a new ``THRESH5`` write abandoned at
+       the next edge. The reset seen ends the wait of a request taken just
+       after it, and each later request's wait is ended by the echo of the
+       one before. Once one of them is performed, a read raised after its
+       fall is passed on while its acknowledge is crossing, and takes it
+       with 0.
+     - S
+     - The port takes a new request only once its request flop has been
+       low at three ``cfg_clk`` edges, and waits for no echo (specification,
+       section Register port mend).
+     - Bench run ``sched_reset``, runs of abandoned requests around a reset
+       with a held read or write, failing on the copies of releases 1.4 and
+       2.2 and passing on 1.5 and 2.3 (run *Register port wait*).

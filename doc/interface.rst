@@ -161,18 +161,18 @@ Access timing
    loaded on the same edge. ``csr_ack`` rises once for each request and stays
    high until step 4, also when you lower ``csr_req`` just after that edge.
 4. The scheduler side returns the synchronized request, one ``sched_clk``
-   flop later, as the request echo. It rises within four ``sched_clk`` cycles
-   of the request flop, which is less than a ``cfg_clk`` period, so even a
-   request that was high at one ``cfg_clk`` edge only is seen echoed. When the
-   synchronized request falls, the acknowledge level and the echo fall on the
-   same edge. The echo passes two ``cfg_clk`` flops of its own, and
+   flop later, as the request echo. When the synchronized request falls, the
+   acknowledge level and the echo fall on the same edge, at most four
+   ``sched_clk`` cycles after the request flop falls, which is less than a
+   ``cfg_clk`` period. The echo passes two ``cfg_clk`` flops of its own, and
    ``csr_ack`` falls three ``cfg_clk`` edges after both levels.
-5. The request flop takes a new request only once the echo of the last
-   request that it took has been seen high, and only while ``csr_ack``, the
-   synchronized acknowledge level and the synchronized echo are all low. A
-   ``sched_clk`` reset seen by the port also ends the wait for the echo,
-   because a request taken during the reset may never be echoed and no access
-   is performed in the three slots after a reset.
+5. The request flop takes a new request only once it has been low at three
+   ``cfg_clk`` edges, and only while ``csr_ack``, the synchronized
+   acknowledge level and the synchronized echo are all low. The levels that
+   the port reads then were sampled after the scheduler side let go of the
+   last request, with or without a ``sched_clk`` reset in between, so an
+   acknowledge of an abandoned access never reaches the next request. A
+   request that you raise earlier is taken at the first edge that allows it.
 6. You may lower ``csr_req`` before ``csr_ack`` to abandon an access. It is
    dropped if not yet performed, otherwise completed, and no ``csr_ack`` is
    given for it; the next request gets only its own acknowledge.

@@ -415,12 +415,11 @@ then rises in ``sched_clk``, crosses back through a two-flop synchronizer, and
 each request and only on an edge at which that request is still up, both at
 ``csr_req`` and at the request flop. The synchronized request returns to
 ``cfg_clk`` as an echo through a two-flop synchronizer of its own. The echo
-rises within a ``cfg_clk`` period of the request, and the acknowledge level
-falls with it after the synchronized request falls. ``csr_ack`` stays high
-until the request has fallen and both returned levels are seen low. A new
-request is passed to the ``sched_clk`` side only once the echo of the last
-request passed on has been seen high, or a ``sched_clk`` reset has been seen,
-and while ``csr_ack`` and both returned levels are low.
+and the acknowledge level fall together within a ``cfg_clk`` period after the
+request flop falls. ``csr_ack`` stays high until the request has fallen and
+both returned levels are seen low. A new request is passed to the
+``sched_clk`` side only once the request flop has been low at three
+``cfg_clk`` edges, and while ``csr_ack`` and both returned levels are low.
 
 If the synchronized request falls before the copy has been performed, the
 access is dropped and never performed. If it falls after that, the access
@@ -1155,12 +1154,12 @@ windows drawn and never drawn.
 Register port mend
 ------------------
 
-Releases 1.4 (1.1 GHz) and 2.2 (1.2 GHz) carry one change to the register
+Releases 1.5 (1.1 GHz) and 2.3 (1.2 GHz) carry one change to the register
 port, so that the rules of `Register port`_ hold for a request that is
-lowered before its acknowledge and for a clearing write of ``CFG_STATUS``
-around a ``sched_clk`` reset. The change is ``port/register_port.patch``,
-applied to both grades' copies after their own patches. ``rtl/`` stays
-release 1.0's.
+lowered before its acknowledge, also around a ``sched_clk`` reset, and for a
+clearing write of ``CFG_STATUS`` around a ``sched_clk`` reset. The change is
+``port/register_port.patch``, applied to both grades' copies after their own
+patches. ``rtl/`` stays release 1.0's.
 
 ==================  ============================================================
 Module              Change
@@ -1168,46 +1167,51 @@ Module              Change
 ``bolan_csr``       Returns the synchronized request one flop later
                     (``request_last``) as the request echo, which falls on the
                     edge that lowers the acknowledge level
-``bolan_csr_port``  A two-flop synchronizer for the echo, and a flop that
-                    marks the echo of the last request taken as owed until it
-                    is seen high or a scheduler reset is seen. The request
-                    flop takes a new request only while no echo is owed and
-                    ``csr_ack`` and both returned levels are low. ``csr_ack``
-                    rises only on an edge at which ``csr_req`` and the request
-                    flop are high, once for each request, and falls once the
-                    request has fallen and both returned levels read low. A
-                    flop marks a scheduler reset seen since the request rose,
-                    and a marked request clears no SCHED_RESET.
+``bolan_csr_port``  A two-flop synchronizer for the echo, and two flops that
+                    keep the request flop's last two values. The request flop
+                    takes a new request only once it has been low at three
+                    ``cfg_clk`` edges and while ``csr_ack`` and both returned
+                    levels are low. ``csr_ack`` rises only on an edge at which
+                    ``csr_req`` and the request flop are high, once for each
+                    request, and falls once the request has fallen and both
+                    returned levels read low. A flop marks a scheduler reset
+                    seen since the request rose, and a marked request clears
+                    no SCHED_RESET.
 ``bolan_sched``     Wiring of the echo
 ==================  ============================================================
 
-The change adds four flops. The echo is high whenever the acknowledge level
-is, and both fall on the same ``sched_clk`` edge. An echo seen high and then
-low therefore shows that the ``sched_clk`` side has taken the last request and
-let it go, and no acknowledge of it is still crossing. A low echo alone shows
-nothing for a request that was high at a single ``cfg_clk`` edge, since its
-echo may not have risen yet, so the port waits for the echo to be seen high
-first. The echo rises at most four ``sched_clk`` cycles (3.6 ns at 1.1 GHz)
-after the request flop, within the 5.0 ns ``cfg_clk`` period, and falls no
-sooner than two ``sched_clk`` cycles after the request flop falls, so the
-first echo flop takes it high at the next edge with more than 1.3 ns of margin
-on both sides. A request taken during a scheduler reset may never be echoed.
-A reset seen ends the wait instead, which is safe because no access is
-performed before the block is active again, more than three slots later.
+The change adds five flops. The ``sched_clk`` side sees the request flop fall
+through its two-flop synchronizer and, on the next edge, lowers the
+acknowledge level and the echo and leaves the access. That takes at most three
+``sched_clk`` cycles after the fall, or four if the first synchronizer flop
+resolves late: 3.6 ns at 1.1 GHz and 3.3 ns at 1.2 GHz, inside the 5.0 ns
+``cfg_clk`` period. At the third ``cfg_clk`` edge after the fall, the
+synchronized levels show what the first ``cfg_clk`` flops took at the first
+edge after the fall, which was after the scheduler side let go. Any
+acknowledge of the last request has by then either been seen while the
+request flop was low, which raises no ``csr_ack``, or was never given. This
+does not depend on the echo having risen or on a ``sched_clk`` reset, so the
+port never waits for an echo, and a run of requests each abandoned after one
+edge is slowed to one request in four edges rather than let through. A
+``cfg_clk`` reset clears the returned levels and lowers the request flop, and
+the scheduler side lets go before the next edge, so the port takes a request
+at once after it.
+
 Tying ``csr_ack`` to ``csr_req`` at the edge keeps an acknowledge from rising
 on the edge at which the request flop takes the fall of an abandoned request,
 after the master has sampled ``csr_ack`` low and may raise its next request.
 A master that waits for ``csr_ack`` to fall is never held back, since
-``csr_ack`` falls only once both levels read low. A request that is up through
-a ``sched_clk`` reset is still copied and performed again after it, as before,
-but ``csr_ack`` once given stays high until the request falls.
+``csr_ack`` falls three edges after the request flop at the earliest. A
+request that is up through a ``sched_clk`` reset is still copied and performed
+again after it, as before, but ``csr_ack`` once given stays high until the
+request falls.
 
 The model takes the rules for withdrawn accesses (``port/model.patch``). A
 withdrawn access is performed only before its withdrawal is seen and is never
-acknowledged, and the next access is copied no sooner than 13 ``sched_clk``
-cycles after the withdrawal is seen: the echo's fall through two ``cfg_clk``
-flops, at least two 5.0 ns periods or 11 cycles at 1.1 GHz, and the new
-request through two ``sched_clk`` flops. ``port/model_check.py`` checks these
+acknowledged, and the next access is copied no sooner than 16 ``sched_clk``
+cycles after the withdrawal is seen. The withdrawal and the next request pass
+the same two ``sched_clk`` flops, three 5.0 ns ``cfg_clk`` periods apart at
+least, which is 16.5 cycles at 1.1 GHz. ``port/model_check.py`` checks these
 rules on each copy.
 
 Layouts
@@ -1237,42 +1241,42 @@ grade11-spare-plan`` and ``make grade-spare-plan`` from the two
 ``7_eco.def``:
 
 =====================================  ===========  ===========
-Groups                                 Release 1.4  Release 2.2
+Groups                                 Release 1.5  Release 2.3
 =====================================  ===========  ===========
-Within 15 um of the kept and used      74           73
+Within 15 um of the kept and used      64           60
 flags, 9 um pitch
-Rest of the dense region, 9 um         170          172
-Base lattice and the dense fringe      104          102
-Total groups                           348          347
-Cells                                  6,264        6,246
-Share of the free fill                 7.6%         7.8%
-Register reach to the nearest point    8.41 um      8.47 um
+Rest of the dense region, 9 um         162          159
+Base lattice and the dense fringe      106          110
+Total groups                           332          329
+Cells                                  5,976        5,922
+Share of the free fill                 7.3%         7.4%
+Register reach to the nearest point    8.47 um      8.80 um
 =====================================  ===========  ===========
 
 Targets of the spare stages, goals of ``signoff/bolan_sched_1g1.toml`` and
-``signoff/bolan_sched_1g2.toml``, written before the stages ran on the
-release builds:
+``signoff/bolan_sched_1g2.toml``, set from the plans' group counts before
+sign-off ran:
 
 =====================  ==============  ============================================
 Figure                 Target          Derivation
 =====================  ==============  ============================================
-Cells added            6,264 / 6,246   18 cells a group
+Cells added            5,976 / 5,922   18 cells a group
 Cells removed          0               only fill is taken out
 Start cells moved      0               only spares are placed
 Start cells resized    0               nothing is repaired
-Nets routed again      3,132 / 3,123   nine a group, three times release 1.2's
+Nets routed again      2,988 / 2,961   nine a group, three times release 1.2's
                                        rate of 2.96 a group (879 nets for 297)
 =====================  ==============  ============================================
 
 Sign-off set-up
 ~~~~~~~~~~~~~~~
 
-``signoff/bolan_sched_1g1.toml`` (``bolan_sched-1g1``) signs off release 1.4
+``signoff/bolan_sched_1g1.toml`` (``bolan_sched-1g1``) signs off release 1.5
 with release 1.2's locked limits, and ``signoff/bolan_sched_1g2.toml``
-(``bolan_sched-1g2``) release 2.2 with the 1.2 GHz grade's. Each names its
+(``bolan_sched-1g2``) release 2.3 with the 1.2 GHz grade's. Each names its
 grade's copy as the design, that copy's synthesis as ``files.synth`` and its
 spared DEF and GDS, with a frozen table against its own ``7_eco.def`` that
 keeps ports, pins, pin order, outline, clock tree and placement. The two
 grades must be interchangeable in the chip: sign-off's frozen check alone
-compares release 2.2's spared DEF with release 1.4's (ports, pins, pin order,
+compares release 2.3's spared DEF with release 1.5's (ports, pins, pin order,
 outline), and the two abstracts must have the same outline and pins.

@@ -1,4 +1,4 @@
-# The 1.2 GHz grade: release 2.0, and release 2.2 with the register port mend
+# The 1.2 GHz grade: release 2.0, and release 2.3 with the register port mend
 
 GRADE := build/grade
 GRADE_SRC := $(GRADE)/src

@@ -70,6 +70,16 @@ def main():
     if let_go is None:
         print("model_check: %d failed" % len(failures))
         sys.exit(1)
+    # The port waits three cfg_clk periods, 16.5 cycles at 1.1 GHz
+    fewest = int(3 * 5.0 / 0.909)
+    check(let_go == fewest, "the fewest cycles are %d (model gives %d)" % (fewest, let_go))
+    try:
+        model.add_access(seen + fewest - 1, 0x05, 0, 0)
+        late_refused = None
+    except bm.ModelError as error:
+        late_refused = str(error)
+    check(late_refused is not None,
+          "a read copied %d cycles after the withdrawal is refused (%s)" % (fewest - 1, late_refused))
     follower = model.add_access(seen + let_go, 0x05, 0, 0)
     while model.cycle < (slot + 3) * bm.SLOT:
         model.step(0, [0] * bm.PORTS, 0, [0] * bm.PORTS, 0)

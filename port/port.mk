@@ -1,4 +1,4 @@
-# Register port mend, and release 1.4: the 1.1 GHz grade laid out again with it
+# Register port mend, and release 1.5: the 1.1 GHz grade laid out again with it
 
 PORT_PATCHES := $(sort $(wildcard port/*.patch))
 

@@ -18,7 +18,7 @@ reason = "the spare stage adds spare groups to release 1.3's own routed database
 # Spare stage targets of the specification
 [[goal]]
 figure = "cells_added"
-max = 6264
+max = 5976
 
 [[goal]]
 figure = "cells_removed"
@@ -34,7 +34,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3132
+max = 2988
 
 # Kit trimmed to M7 at build time
 [platform]

@@ -18,7 +18,7 @@ reason = "the grade's spare stage adds spare groups to its own routed database f
 # Spare stage targets of the specification
 [[goal]]
 figure = "cells_added"
-max = 6246
+max = 5922
 
 [[goal]]
 figure = "cells_removed"
@@ -34,7 +34,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3123
+max = 2961
 
 # Kit trimmed to M7 at build time
 [platform]
