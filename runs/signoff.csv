@@ -31,19 +31,19 @@ bolan_sched-1g1,timed_endpoints,92576
 bolan_sched-1g1,wire_length_um,1.34609e+06
 bolan_sched-1g2,bench_mean_matching,32
 bolan_sched-1g2,bench_port_gbps,307.32
-bolan_sched-1g2,cell_area_um2,19235.7
+bolan_sched-1g2,cell_area_um2,19217.7
 bolan_sched-1g2,core_area_um2,28753.2
 bolan_sched-1g2,die_area_um2,30244.3
 bolan_sched-1g2,excepted_endpoints,316
 bolan_sched-1g2,exceptions,34
-bolan_sched-1g2,hold_slack_ns,0.00323
+bolan_sched-1g2,hold_slack_ns,0.002765
 bolan_sched-1g2,max_delays_ns,0.833
 bolan_sched-1g2,period_ns,0.833
-bolan_sched-1g2,power_mw,58.0072
-bolan_sched-1g2,setup_slack_ns,0.025238
-bolan_sched-1g2,synth_cells,100323
-bolan_sched-1g2,timed_endpoints,92576
-bolan_sched-1g2,wire_length_um,1.38848e+06
+bolan_sched-1g2,power_mw,57.6214
+bolan_sched-1g2,setup_slack_ns,0.027783
+bolan_sched-1g2,synth_cells,100797
+bolan_sched-1g2,timed_endpoints,92580
+bolan_sched-1g2,wire_length_um,1.34367e+06
 bolan_sched-eco,bench_mean_matching,32
 bolan_sched-eco,bench_port_gbps,281.63
 bolan_sched-eco,cell_area_um2,18467.3
