@@ -16,19 +16,19 @@ bolan_sched,timed_endpoints,92560
 bolan_sched,wire_length_um,1.32485e+06
 bolan_sched-1g1,bench_mean_matching,32
 bolan_sched-1g1,bench_port_gbps,281.63
-bolan_sched-1g1,cell_area_um2,18999.2
+bolan_sched-1g1,cell_area_um2,19077.7
 bolan_sched-1g1,core_area_um2,28753.2
 bolan_sched-1g1,die_area_um2,30244.3
 bolan_sched-1g1,excepted_endpoints,316
 bolan_sched-1g1,exceptions,34
-bolan_sched-1g1,hold_slack_ns,0.001724
+bolan_sched-1g1,hold_slack_ns,0.004278
 bolan_sched-1g1,max_delays_ns,0.909
 bolan_sched-1g1,period_ns,0.909
-bolan_sched-1g1,power_mw,54.7219
-bolan_sched-1g1,setup_slack_ns,0.037309
-bolan_sched-1g1,synth_cells,99423
-bolan_sched-1g1,timed_endpoints,92576
-bolan_sched-1g1,wire_length_um,1.34609e+06
+bolan_sched-1g1,power_mw,54.3463
+bolan_sched-1g1,setup_slack_ns,0.029222
+bolan_sched-1g1,synth_cells,100090
+bolan_sched-1g1,timed_endpoints,92580
+bolan_sched-1g1,wire_length_um,1.34683e+06
 bolan_sched-1g2,bench_mean_matching,32
 bolan_sched-1g2,bench_port_gbps,307.32
 bolan_sched-1g2,cell_area_um2,19217.7
