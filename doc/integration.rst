@@ -266,43 +266,43 @@ that the mean arrival at the registers stays where the port budgets count
 from; ``cfg_clk`` moves by less than half a ps. A chip that keeps release
 1.2's feed shifts every ``sched_clk`` port budget of the grade by those few ps.
 
-Releases 1.4 and 2.2
+Releases 1.5 and 2.3
 --------------------
 
-Releases 1.4 (1.1 GHz) and 2.2 (1.2 GHz) carry the register port mend (see the
+Releases 1.5 (1.1 GHz) and 2.3 (1.2 GHz) carry the register port mend (see the
 *BOLAN-SCHED specification*, section Register port mend). Their pins, port
 timing, clocks and resets are those of releases 1.2 and 2.0, and the register
 port's protocol is unchanged for a master that waits for ``csr_ack`` to fall
-before its next request. Both are laid out anew in release 1.2's outline,
-memory places, pins and M7 straps, so each takes the place of its grade's
-earlier release and the chip level takes the new views. The spares are new
-too, so their places and names are each release's own.
+before its next request. A request raised sooner after the previous one fell
+may wait up to three ``cfg_clk`` edges before the port takes it. Both are laid
+out anew in release 1.2's outline, memory places, pins and M7 straps, so each
+takes the place of its grade's earlier release and the chip level takes the
+new views. The spares are new too, so their places and names are each
+release's own.
 
 Both trees are new. Mean clock arrival at the registers, as the read-back of
 each release's views measures it (``make grade11-views-check`` and ``make
-grade-views-check``, views of the release build's layouts of commit
-9d7595a), beside the releases that they replace:
+grade-views-check`` on the layouts of run *Register port wait*), beside the
+releases that they replace:
 
 =========  ======  ===========  ===========  ===========  ===========
-Clock      Corner  Release 1.3  Release 1.4  Release 2.1  Release 2.2
+Clock      Corner  Release 1.4  Release 1.5  Release 2.2  Release 2.3
 =========  ======  ===========  ===========  ===========  ===========
-sched_clk  SS      254.1 ps     234.3 ps     243.0 ps     238.5 ps
-sched_clk  FF      157.0 ps     146.3 ps     149.5 ps     150.0 ps
-cfg_clk    SS      114.8 ps     96.7 ps      109.3 ps     115.8 ps
-cfg_clk    FF      74.0 ps      60.3 ps      70.2 ps      76.4 ps
+sched_clk  SS      234.3 ps     279.0 ps     238.5 ps     236.9 ps
+sched_clk  FF      146.3 ps     170.7 ps     150.0 ps     149.5 ps
+cfg_clk    SS      96.7 ps      90.5 ps      115.8 ps     60.4 ps
+cfg_clk    FF      60.3 ps      52.7 ps      76.4 ps      36.3 ps
 =========  ======  ===========  ===========  ===========  ===========
 
 The chip's clock tree must reach each clock pin earlier or later by the
 difference to the release that it replaces, so that the mean arrival at the
-registers stays where the port budgets count from. For release 1.4 that is
-19.8 ps later at SS and 10.7 ps later at FF on ``sched_clk``, and 18.1 and
-13.7 ps later on ``cfg_clk``. For release 2.2 it is 4.5 ps later at SS and
-0.5 ps earlier at FF on ``sched_clk``, and 6.5 and 6.2 ps earlier on
-``cfg_clk``. Against releases 1.2 and 2.0 (248.3 and 245.5 ps for
-``sched_clk`` at SS, 62.6 and 62.8 ps for ``cfg_clk``), the ``cfg_clk``
-trees of both new releases arrive 34 to 53 ps later at SS. A chip that keeps
-the earlier feed moves every ``csr_*`` budget by the ``cfg_clk`` difference,
-which is small against its 2.5 ns.
+registers stays where the port budgets count from. For release 1.5 that is
+44.7 ps earlier at SS and 24.4 ps earlier at FF on ``sched_clk``, and 6.2 and
+7.6 ps later on ``cfg_clk``. For release 2.3 it is 1.6 ps later at SS and
+0.5 ps later at FF on ``sched_clk``, and 55.4 and 40.1 ps later on
+``cfg_clk``. A chip that keeps the earlier feed moves every port budget of
+the clock by that difference, which for the ``csr_*`` ports is small against
+their 2.5 ns but for release 1.5's ``sched_clk`` ports is 44.7 ps at SS.
 
 Estimates
 ---------

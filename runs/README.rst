@@ -390,3 +390,34 @@ did not produce the figure. Each run has a record beside this file.
      - 2 single edges
      - 0
      - 128,281 / 19,236
+   * - :doc:`register_port_wait` release 1.5 (1.1 GHz), build of the
+       working tree at 995c881's patches
+     - 5bab2b9, ``eco/*.patch`` and ``port/*.patch``
+     - spare stage and sign-off: SIGNOFF PASS
+     - +6.1 (flow), +29.2 (sign-off)
+     - 0.0
+     - +6.0 (flow), +4.3 (sign-off)
+     - 0
+     - 0
+     - 126,077 / 19,078
+   * - :doc:`register_port_wait` release 2.3 (1.2 GHz), build of the
+       working tree at 995c881's patches
+     - 5bab2b9, ``eco/*.patch``, ``grade/reset_hold.patch`` and
+       ``port/*.patch``
+     - spare stage and sign-off: SIGNOFF PASS
+     - +3.1 (flow), +27.8 (sign-off)
+     - 0.0
+     - +5.9 (flow), +2.8 (sign-off)
+     - 2 single edges
+     - 0
+     - 127,600 / 19,218
+   * - :doc:`register_port_wait` release 1.5 (1.1 GHz), release run on the
+       same build
+     - 5bab2b9, ``eco/*.patch`` and ``port/*.patch``
+     - release run: SIGNOFF PASS, 30 checks
+     - +6.1 (flow), +29.2 (sign-off)
+     - 0.0
+     - +6.0 (flow), +4.3 (sign-off)
+     - 0
+     - 0
+     - 126,077 / 19,078
